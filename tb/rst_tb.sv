@@ -1,0 +1,2034 @@
+// Self-checking testbench of rst_unit against the reference model.
+module rst_tb;
+  import rst_pkg::*;
+  import rst_ref_pkg::*;
+
+  // LIMITS FROM THE INTERFACE DOCUMENT
+  // Its edge numbers name the edge at which a port is sampled, so SEEN is zero.
+  localparam int SEEN = 0;
+  localparam int RESET_QUIET_EDGE = 2;
+  localparam int MAX_VERTICES = 24;
+  localparam int HIT_LATENCY_LIMIT = 14;
+  localparam int SETUP_LATENCY_LIMIT = 32;
+  localparam int READY_DEADLINE = 8;
+  localparam int LEAF_NUMBERS = 64;
+  localparam int MAX_NUMBER_STEP = MISS_QUEUE_DEPTH + 1;
+  localparam int MAX_EPOCHS = 16;
+
+  // BENCH SETTINGS
+  // A leaf test counts as possibly parked while a setup of its ray is this recent.
+  localparam int BUSY_CYCLES = 48;
+  localparam int BUSY_PACKETS = 24;
+  // A setup needs at least a reciprocal and a multiplication, so a leaf test parked behind a setup accepted this
+  // recently is still parked when a later leaf test reaches the slice.
+  localparam int PARKED_FOR_SURE = RECIP_LATENCY + MUL_LATENCY - 4;
+  localparam int STUCK_CYCLES = 1500;
+  localparam int ERROR_LIMIT = 20;
+  localparam int WINDOW_SPAN = 240;
+
+  // RANDOM STREAMS
+  class random_stream;
+    logic [63:0] state;
+
+    function new(logic [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 64'd0) begin
+        state = 64'd1;
+      end
+    endfunction
+
+    function logic [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function int below(int limit);
+      logic [31:0] value;
+      value = next();
+      return int'(value % 32'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // SCOREBOARD RECORDS
+  class leaf_test;
+    int serial;
+    int slice;
+    int slot;
+    int ray;
+    logic [31:0] first;
+    int count;
+    int accept_cycle;
+    int generation;
+    bit has_ray;
+    ray_data_t ray_data;
+    logic [31:0] bases [$];
+    logic [MAX_EPOCHS-1:0] allowed [MAX_VERTICES];
+    bit bound;
+    int number;
+    bit parkable;
+    bit quiet;
+    leaf_test previous;
+    leaf_test next;
+    logic [MAX_VERTICES-1:0] delivered;
+    logic [MAX_VERTICES-1:0] overtaken;
+    int delivered_count;
+    bit latency_check;
+    bit setup_check;
+    int setup_cycle;
+    int packet_number;
+  endclass
+
+  class slice_state;
+    leaf_test open [$];
+    leaf_test by_number [int];
+    int waiting [logic [31:0]];
+    logic [31:0] set_owner [int];
+    bit set_conflict [int];
+    bit warm [logic [31:0]];
+    logic [MAX_EPOCHS-1:0] touched [logic [31:0]];
+    int first_epoch [logic [31:0]];
+    leaf_test last_leaf;
+    int parkable_open;
+    int fill_disturb_cycle;
+    int ready_low_cycle;
+    int results;
+    int leaves;
+    int window_results;
+  endclass
+
+  class memory_request;
+    logic [31:0] index;
+    logic [31:0] base;
+    int due;
+  endclass
+
+  // DUT PORTS
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic [IN_WIDTH-1:0] in_data;
+  logic mreq_valid;
+  logic mreq_ready;
+  logic [MREQ_WIDTH-1:0] mreq_data;
+  logic fill_valid;
+  logic [FILL_WIDTH-1:0] fill_data;
+  logic [SLICES-1:0] res_valid;
+  logic [SLICES-1:0] res_ready;
+  logic [RESULT_WIDTH*SLICES-1:0] res_data;
+  logic scan_en;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  rst_unit dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .mreq_valid(mreq_valid),
+    .mreq_ready(mreq_ready),
+    .mreq_data(mreq_data),
+    .fill_valid(fill_valid),
+    .fill_data(fill_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  int max_cycles;
+  int cycle;
+  int errors;
+  bit finishing;
+  bit corner_values;
+  logic [63:0] value_salt;
+  random_stream stim;
+  random_stream bus;
+
+  // KNOBS
+  int in_gap_percent;
+  int mreq_ready_percent;
+  int fill_percent;
+  int fill_delay_min;
+  int fill_delay_max;
+  int res_ready_percent [SLICES];
+  int stall_percent;
+  int stall_until [SLICES];
+  bit garbage_bits;
+  bit check_latency;
+
+  // REFERENCE STATE
+  slice_state slice_model [SLICES];
+  ray_data_t ray_table [SLICES*SLOTS];
+  bit ray_known [SLICES*SLOTS];
+  int ray_setup_cycle [SLICES*SLOTS];
+  int ray_setup_packet [SLICES*SLOTS];
+  int ray_open [SLICES*SLOTS];
+  int ray_parkable_open [SLICES*SLOTS];
+  int ray_queued [SLICES*SLOTS];
+  logic [31:0] recent_first [SLICES*SLOTS][16];
+  int recent_count [SLICES*SLOTS];
+  logic [31:0] current_base;
+  logic [31:0] epoch_base [$];
+  int generation;
+  int packets_accepted;
+  int last_setup_ray;
+  int last_setup_packet;
+  int last_setup_cycle;
+  int earlier_setup_cycle;
+  int leaf_serial;
+
+  // INGRESS DRIVER STATE
+  logic [IN_WIDTH-1:0] ingress_queue [$];
+
+  // MEMORY MODEL STATE
+  memory_request memory_pending [$];
+  int in_flight [logic [31:0]];
+  int outstanding_requests;
+  int max_outstanding;
+  int last_fill [logic [31:0]];
+  int last_touch [logic [31:0]];
+  int slow_delay [logic [31:0]];
+  logic [31:0] stray_queue [$];
+  logic [31:0] reset_fill_queue [$];
+  logic [31:0] reset_pending [$];
+  logic fill_is_stray;
+
+  // RESET STATE
+  bit in_reset;
+  bit after_first_reset;
+  int reset_edge;
+  int release_edge;
+  bit awaiting_ready;
+  bit awaiting_first_accept;
+  int resets_done;
+  int first_ready_worst;
+
+  // PROTOCOL STATE
+  logic previous_mreq_valid;
+  logic previous_mreq_taken;
+  logic [MREQ_WIDTH-1:0] previous_mreq_data;
+  logic [SLICES-1:0] previous_res_valid;
+  logic [SLICES-1:0] previous_res_taken;
+  logic [RESULT_WIDTH*SLICES-1:0] previous_res_data;
+
+  // STATISTICS
+  int progress_cycle;
+  int results_total;
+  int leaves_accepted;
+  int leaves_retired;
+  int setups_accepted;
+  int configs_accepted;
+  int reserved_accepted;
+  int requests_total;
+  int fills_total;
+  int strays_sent;
+  int strays_skipped;
+  int packets_discarded;
+  int latency_histogram [32];
+  int latency_leaves;
+  int latency_voided;
+  int setup_checks;
+  int setup_latency_worst;
+  int overtaken_checked;
+  int number_steps_checked;
+  int window_start;
+  int window_end;
+  int window_results;
+  int wrap_leaves;
+
+  // ERRORS
+  function automatic void report_error(string message);
+    errors = errors + 1;
+    if (finishing) begin
+      return;
+    end
+    $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      dump_state();
+      finish_run();
+    end
+  endfunction
+
+  function automatic void dump_state();
+    $display("STATE cycle %0d: ingress queue %0d, in_valid %b in_ready %b, memory pending %0d, outstanding %0d",
+             cycle, ingress_queue.size(), in_valid, in_ready, memory_pending.size(), outstanding_requests);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (slice_model[s].open[i]) begin
+        leaf_test leaf;
+        leaf = slice_model[s].open[i];
+        $display("STATE slice %0d leaf #%0d slot %0d first %h count %0d accepted %0d bound %0b number %0d delivered %h parkable %0b",
+                 s, leaf.serial, leaf.slot, leaf.first, leaf.count, leaf.accept_cycle, leaf.bound, leaf.number,
+                 leaf.delivered, leaf.parkable);
+        if (i >= 5) begin
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    $display("SUMMARY test %s seed %0d: cycles %0d, leaves %0d accepted %0d retired, results %0d, setups %0d, configs %0d, reserved %0d",
+             test_name, seed, cycle, leaves_accepted, leaves_retired, results_total, setups_accepted, configs_accepted,
+             reserved_accepted);
+    $display("SUMMARY memory: requests %0d, fills %0d, most outstanding %0d, stray fills %0d sent %0d skipped, discarded packets %0d, resets %0d",
+             requests_total, fills_total, max_outstanding, strays_sent, strays_skipped, packets_discarded, resets_done);
+    $display("SUMMARY checks: hit latency on %0d leaves (%0d voided), setup latency on %0d (worst %0d), late vertices with a fill %0d, leaf number steps %0d",
+             latency_leaves, latency_voided, setup_checks, setup_latency_worst, overtaken_checked, number_steps_checked);
+    for (int value = 0; value < 32; value++) begin
+      if (latency_histogram[value] > 0) begin
+        $display("SUMMARY hit latency: %0d vertices on the port from edge E+%0d+k", latency_histogram[value], value);
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish(0);
+  endfunction
+
+  // VALUE GENERATION
+  function automatic logic [63:0] mix(logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // Mostly normal numbers near one; corner runs add zeros, denormals, infinities, NaNs and extreme exponents.
+  function automatic logic [31:0] float_from_hash(logic [63:0] hash, bit corner);
+    logic sign;
+    logic [22:0] fraction;
+    int pick;
+    int exponent;
+    sign = hash[63];
+    fraction = hash[22:0];
+    pick = int'(hash[39:32]);
+    if (!corner) begin
+      if (pick < 5) begin
+        return {sign, 31'd0};
+      end
+      exponent = 124 + int'(hash[42:40]);
+      return {sign, 8'(exponent), fraction};
+    end
+    if (pick < 25) begin
+      return {sign, 31'd0};
+    end
+    if (pick < 45) begin
+      return {sign, 8'd0, fraction | 23'd1};
+    end
+    if (pick < 60) begin
+      return {sign, 8'hFF, 23'd0};
+    end
+    if (pick < 75) begin
+      return {sign, 8'hFF, fraction | 23'd1};
+    end
+    if (pick < 100) begin
+      return {sign, 8'(1 + int'(hash[45:43])), fraction};
+    end
+    if (pick < 125) begin
+      return {sign, 8'(247 + int'(hash[45:43])), fraction};
+    end
+    exponent = 116 + int'(hash[47:43]);
+    return {sign, 8'(exponent), fraction};
+  endfunction
+
+  function automatic logic [95:0] vertex_value(logic [31:0] base, logic [31:0] index, bit poison);
+    logic [95:0] vertex;
+    logic [63:0] key;
+    for (int axis = 0; axis < 3; axis++) begin
+      key = {base, index} ^ value_salt ^ {32'(axis + 1) * 32'h632B_E5AB, 32'(poison) * 32'h5BD1_E995};
+      vertex[32*axis +: 32] = float_from_hash(mix(key), corner_values);
+    end
+    return vertex;
+  endfunction
+
+  function automatic logic [31:0] random_float(int low_exponent, int high_exponent);
+    logic [31:0] bits;
+    bits = stim.next();
+    bits[30:23] = 8'(stim.range(low_exponent, high_exponent));
+    return bits;
+  endfunction
+
+  function automatic logic [95:0] random_origin();
+    logic [95:0] origin;
+    for (int axis = 0; axis < 3; axis++) begin
+      origin[32*axis +: 32] = random_float(123, 129);
+    end
+    return origin;
+  endfunction
+
+  function automatic logic [95:0] random_direction();
+    logic [95:0] direction;
+    for (int axis = 0; axis < 3; axis++) begin
+      direction[32*axis +: 32] = random_float(120, 127);
+      if (stim.chance(5)) begin
+        direction[32*axis +: 31] = 31'd0;
+      end
+    end
+    return direction;
+  endfunction
+
+  function automatic logic [31:0] corner_float();
+    logic [63:0] hash;
+    hash = {stim.next(), stim.next()};
+    return float_from_hash(hash, 1'b1);
+  endfunction
+
+  // Special directions: zero, signed zero, denormal, ties, negative dominant axis, infinities, NaNs and extremes.
+  function automatic logic [95:0] corner_direction(int which);
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    case (which)
+      0: begin x = 32'h0000_0000; y = 32'h0000_0000; z = 32'h0000_0000; end
+      1: begin x = 32'h8000_0000; y = 32'h8000_0000; z = 32'h8000_0000; end
+      2: begin x = 32'h0000_0005; y = 32'h0000_0000; z = 32'h8000_0000; end
+      3: begin x = 32'h8000_0003; y = 32'h0000_0000; z = 32'h0000_0000; end
+      4: begin x = 32'hC000_0000; y = 32'h3F80_0000; z = 32'h3F00_0000; end
+      5: begin x = 32'h3F80_0000; y = 32'hC040_0000; z = 32'h4000_0000; end
+      6: begin x = 32'h3F00_0000; y = 32'h3F80_0000; z = 32'hC080_0000; end
+      7: begin x = 32'h3F80_0000; y = 32'h3F80_0000; z = 32'h3F00_0000; end
+      8: begin x = 32'h3F00_0000; y = 32'h3F80_0000; z = 32'h3F80_0000; end
+      9: begin x = 32'h3F80_0000; y = 32'h3F00_0000; z = 32'h3F80_0000; end
+      10: begin x = 32'hBF80_0000; y = 32'h3F80_0000; z = 32'h3F80_0000; end
+      11: begin x = 32'h3F80_0000; y = 32'hBF80_0000; z = 32'h3F00_0000; end
+      12: begin x = 32'h3F00_0000; y = 32'hBF80_0000; z = 32'h3F80_0000; end
+      13: begin x = 32'h3F00_0000; y = 32'h3F80_0000; z = 32'hBF80_0000; end
+      14: begin x = 32'h3F80_0000; y = 32'h3F80_0000; z = 32'h3F80_0000; end
+      15: begin x = 32'hBF80_0000; y = 32'hBF80_0000; z = 32'hBF80_0000; end
+      16: begin x = 32'h7F80_0000; y = 32'h3F80_0000; z = 32'h3F80_0000; end
+      17: begin x = 32'h3F80_0000; y = 32'hFF80_0000; z = 32'h4000_0000; end
+      18: begin x = 32'h7F80_0000; y = 32'hFF80_0000; z = 32'h0000_0000; end
+      19: begin x = 32'h7FC0_0000; y = 32'h3F80_0000; z = 32'h3F80_0000; end
+      20: begin x = 32'h3F80_0000; y = 32'hFFC0_0001; z = 32'h4000_0000; end
+      21: begin x = 32'h3F80_0000; y = 32'h4000_0000; z = 32'h7F80_0001; end
+      22: begin x = 32'h7180_0000; y = 32'h0D80_0000; z = 32'h2180_0000; end
+      23: begin x = 32'h7F73_3333; y = 32'h3F80_0000; z = 32'hBF80_0000; end
+      24: begin x = 32'h0080_0000; y = 32'h0000_0000; z = 32'h0000_0000; end
+      25: begin x = 32'h00C0_0000; y = 32'h0080_0000; z = 32'h8080_0000; end
+      26: begin x = 32'h007F_FFFF; y = 32'h0080_0000; z = 32'h0000_0000; end
+      27: begin x = 32'h4040_0000; y = 32'h4040_0000; z = 32'hC040_0000; end
+      28: begin x = 32'hC040_0000; y = 32'h4040_0000; z = 32'h4040_0000; end
+      29: begin x = 32'h3F80_0000; y = 32'h0D80_0000; z = 32'hBF80_0000; end
+      30: begin x = 32'h0000_0001; y = 32'h8000_0001; z = 32'h807F_FFFF; end
+      31: begin x = 32'h3F80_0001; y = 32'h3F80_0000; z = 32'hBF80_0001; end
+      default: begin x = corner_float(); y = corner_float(); z = corner_float(); end
+    endcase
+    return {z, y, x};
+  endfunction
+
+  // PACKETS
+  function automatic logic [IN_WIDTH-1:0] garbage();
+    logic [IN_WIDTH-1:0] packet;
+    packet = '0;
+    if (garbage_bits) begin
+      for (int word = 0; word < IN_WIDTH / 32; word++) begin
+        packet[32*word +: 32] = stim.next();
+      end
+    end
+    return packet;
+  endfunction
+
+  function automatic logic [IN_WIDTH-1:0] setup_packet(int ray, bit instance_entry, logic [95:0] origin,
+                                                       logic [95:0] direction);
+    logic [IN_WIDTH-1:0] packet;
+    packet = garbage();
+    packet[95:0] = origin;
+    packet[191:96] = direction;
+    packet[200:192] = 9'(ray);
+    packet[255:253] = instance_entry ? PACKET_INSTANCE : PACKET_SETUP;
+    return packet;
+  endfunction
+
+  function automatic logic [IN_WIDTH-1:0] leaf_packet(int ray, logic [31:0] first, int count);
+    logic [IN_WIDTH-1:0] packet;
+    packet = garbage();
+    packet[31:0] = first;
+    packet[34:32] = 3'(count - 1);
+    packet[200:192] = 9'(ray);
+    packet[255:253] = PACKET_LEAF;
+    return packet;
+  endfunction
+
+  function automatic logic [IN_WIDTH-1:0] config_packet(logic [31:0] base, bit write_base, bit invalidate);
+    logic [IN_WIDTH-1:0] packet;
+    packet = garbage();
+    packet[31:0] = base;
+    packet[IN_WRITE_BASE_BIT] = write_base;
+    packet[IN_INVALIDATE_BIT] = invalidate;
+    packet[255:253] = PACKET_CONFIG;
+    return packet;
+  endfunction
+
+  function automatic logic [IN_WIDTH-1:0] reserved_packet();
+    logic [IN_WIDTH-1:0] packet;
+    packet = garbage();
+    packet[255:253] = 3'(stim.range(4, 7));
+    return packet;
+  endfunction
+
+  // REFERENCE: INGRESS
+  function automatic void accept_packet(logic [IN_WIDTH-1:0] packet);
+    logic [2:0] kind;
+    int ray;
+    kind = packet[255:253];
+    ray = int'(packet[200:192]);
+    packets_accepted = packets_accepted + 1;
+    progress_cycle = cycle;
+    if (kind <= PACKET_LEAF && ray_queued[ray] > 0) begin
+      ray_queued[ray] = ray_queued[ray] - 1;
+    end
+    case (kind)
+      PACKET_SETUP, PACKET_INSTANCE: begin
+        ray_table[ray] = ray_setup(packet[95:0], packet[191:96]);
+        ray_known[ray] = 1'b1;
+        ray_setup_cycle[ray] = cycle;
+        ray_setup_packet[ray] = packets_accepted;
+        last_setup_ray = ray;
+        last_setup_packet = packets_accepted;
+        earlier_setup_cycle = last_setup_cycle;
+        last_setup_cycle = cycle;
+        setups_accepted = setups_accepted + 1;
+      end
+      PACKET_LEAF: begin
+        accept_leaf(ray, packet[31:0], int'(packet[34:32]) + 1);
+      end
+      PACKET_CONFIG: begin
+        accept_config(packet[31:0], packet[IN_WRITE_BASE_BIT], packet[IN_INVALIDATE_BIT]);
+      end
+      default: begin
+        reserved_accepted = reserved_accepted + 1;
+      end
+    endcase
+  endfunction
+
+  function automatic void clear_cache_model();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_model[s].set_owner.delete();
+      slice_model[s].set_conflict.delete();
+      slice_model[s].warm.delete();
+      slice_model[s].touched.delete();
+      slice_model[s].first_epoch.delete();
+    end
+    generation = generation + 1;
+    epoch_base.delete();
+    epoch_base.push_back(current_base);
+  endfunction
+
+  function automatic void accept_config(logic [31:0] base, bit write_base, bit invalidate);
+    configs_accepted = configs_accepted + 1;
+    if (write_base) begin
+      current_base = base;
+    end
+    if (invalidate) begin
+      clear_cache_model();
+    end
+    else if (write_base) begin
+      if (epoch_base.size() >= MAX_EPOCHS) begin
+        report_error("bench: too many base changes without an invalidate");
+      end
+      epoch_base.push_back(current_base);
+    end
+  endfunction
+
+  // A vertex counts as waiting on a slow fill while its index is slow and its request is with memory.
+  function automatic bit slow_stalled(logic [31:0] index);
+    return slow_delay.exists(index) && in_flight.exists(index) && in_flight[index] > 0;
+  endfunction
+
+  function automatic void accept_leaf(int ray, logic [31:0] first, int count);
+    leaf_test leaf;
+    slice_state state;
+    bit all_hit;
+    bit slice_ready;
+    bit unit_ready;
+    int epoch;
+    int busy_open;
+    logic [31:0] index;
+    leaf = new;
+    leaf_serial = leaf_serial + 1;
+    leaves_accepted = leaves_accepted + 1;
+    leaf.serial = leaf_serial;
+    leaf.ray = ray;
+    leaf.slice = ray / SLOTS;
+    leaf.slot = ray % SLOTS;
+    leaf.first = first;
+    leaf.count = count;
+    leaf.accept_cycle = cycle;
+    leaf.packet_number = packets_accepted;
+    leaf.generation = generation;
+    leaf.has_ray = ray_known[ray];
+    leaf.ray_data = ray_table[ray];
+    leaf.bases = epoch_base;
+    leaf.delivered = '0;
+    leaf.overtaken = '0;
+    leaf.delivered_count = 0;
+    leaf.bound = 1'b0;
+    state = slice_model[leaf.slice];
+    leaf.parkable = (cycle - ray_setup_cycle[ray] <= BUSY_CYCLES) || (packets_accepted - ray_setup_packet[ray] <= BUSY_PACKETS) ||
+                    ray_parkable_open[ray] > 0;
+    leaf.quiet = !leaf.parkable && state.parkable_open == 0;
+
+    // hit-latency conditions that the bench can guarantee
+    all_hit = 1'b1;
+    for (int k = 0; k < 3 * count; k++) begin
+      index = first + 32'(k);
+      if (!state.set_owner.exists(int'(index[7:0])) || state.set_owner[int'(index[7:0])] != index ||
+          state.set_conflict[int'(index[7:0])] || !state.warm.exists(index)) begin
+        all_hit = 1'b0;
+      end
+    end
+    slice_ready = 1'b1;
+    foreach (state.open[i]) begin
+      if (state.open[i].parkable && state.open[i].delivered_count == 0 && state.open[i].ray != ray &&
+          cycle - ray_setup_cycle[state.open[i].ray] <= PARKED_FOR_SURE) begin
+        continue;
+      end
+      for (int k = 0; k < 3 * state.open[i].count; k++) begin
+        if (!state.open[i].delivered[k] && !slow_stalled(state.open[i].first + 32'(k))) begin
+          slice_ready = 1'b0;
+        end
+      end
+    end
+    busy_open = 0;
+    unit_ready = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_model[s].open.size() > 4) begin
+        busy_open = busy_open + 1;
+      end
+      foreach (slice_model[s].open[i]) begin
+        for (int k = 0; k < 3 * slice_model[s].open[i].count; k++) begin
+          if (!slice_model[s].open[i].delivered[k] && !slow_stalled(slice_model[s].open[i].first + 32'(k))) begin
+            unit_ready = 1'b0;
+          end
+        end
+      end
+    end
+    leaf.latency_check = check_latency && all_hit && slice_ready && !leaf.parkable && busy_open == 0 &&
+                         res_ready_percent[leaf.slice] == 100;
+    // the setup bound is checked on an otherwise quiet unit, since later leaf tests may pass a parked one
+    leaf.setup_check = check_latency && all_hit && unit_ready && res_ready_percent[leaf.slice] == 100 &&
+                       last_setup_ray == ray && last_setup_packet == packets_accepted - 1 &&
+                       last_setup_cycle - earlier_setup_cycle > BUSY_CYCLES;
+    leaf.setup_cycle = last_setup_cycle;
+
+    // cache bookkeeping
+    epoch = epoch_base.size() - 1;
+    for (int k = 0; k < 3 * count; k++) begin
+      index = first + 32'(k);
+      if (!state.set_owner.exists(int'(index[7:0]))) begin
+        state.set_owner[int'(index[7:0])] = index;
+        state.set_conflict[int'(index[7:0])] = 1'b0;
+      end
+      else if (state.set_owner[int'(index[7:0])] != index) begin
+        state.set_conflict[int'(index[7:0])] = 1'b1;
+      end
+      // an index alone in its set keeps the vertex of its first fetch since the invalidate
+      if (!state.touched.exists(index)) begin
+        state.touched[index] = '0;
+        state.first_epoch[index] = epoch;
+      end
+      if (!state.set_conflict[int'(index[7:0])]) begin
+        leaf.allowed[k] = MAX_EPOCHS'(1) << state.first_epoch[index];
+      end
+      else begin
+        leaf.allowed[k] = state.touched[index] | (MAX_EPOCHS'(1) << epoch);
+      end
+      state.touched[index] = state.touched[index] | (MAX_EPOCHS'(1) << epoch);
+      if (state.waiting.exists(index)) begin
+        state.waiting[index] = state.waiting[index] + 1;
+      end
+      else begin
+        state.waiting[index] = 1;
+      end
+      last_touch[index] = cycle;
+    end
+
+    // ordering bookkeeping
+    leaf.previous = state.last_leaf;
+    if (state.last_leaf != null) begin
+      state.last_leaf.next = leaf;
+    end
+    state.last_leaf = leaf;
+    state.open.push_back(leaf);
+    state.leaves = state.leaves + 1;
+    ray_open[ray] = ray_open[ray] + 1;
+    if (leaf.parkable) begin
+      ray_parkable_open[ray] = ray_parkable_open[ray] + 1;
+      state.parkable_open = state.parkable_open + 1;
+    end
+  endfunction
+
+  // REFERENCE: RESULTS
+  function automatic bit value_matches(leaf_test leaf, int k, logic [95:0] value);
+    logic [95:0] vertex;
+    if (!leaf.has_ray) begin
+      return 1'b1;
+    end
+    for (int epoch = 0; epoch < leaf.bases.size(); epoch++) begin
+      if (leaf.allowed[k][epoch]) begin
+        vertex = vertex_value(leaf.bases[epoch], leaf.first + 32'(k), 1'b0);
+        if (vertex_transform(leaf.ray_data, vertex) == value) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string describe_expected(leaf_test leaf, int k);
+    logic [95:0] vertex;
+    logic [95:0] expected;
+    vertex = vertex_value(leaf.bases[leaf.bases.size()-1], leaf.first + 32'(k), 1'b0);
+    expected = vertex_transform(leaf.ray_data, vertex);
+    return $sformatf("expected x %h y %h z %h (vertex %h %h %h, base %h)", expected[31:0], expected[63:32], expected[95:64],
+                     vertex[31:0], vertex[63:32], vertex[95:64], leaf.bases[leaf.bases.size()-1]);
+  endfunction
+
+  function automatic void check_number_step(leaf_test earlier, leaf_test later);
+    int step;
+    step = (later.number - earlier.number + LEAF_NUMBERS) % LEAF_NUMBERS;
+    number_steps_checked = number_steps_checked + 1;
+    if (step < 1 || step > MAX_NUMBER_STEP) begin
+      report_error($sformatf("slice %0d: leaf #%0d got number %0d right after leaf #%0d with number %0d (step %0d, allowed 1 to %0d)",
+                             later.slice, later.serial, later.number, earlier.serial, earlier.number, step, MAX_NUMBER_STEP));
+    end
+  endfunction
+
+  function automatic void bind_leaf(leaf_test leaf, int number);
+    slice_state state;
+    state = slice_model[leaf.slice];
+    leaf.bound = 1'b1;
+    leaf.number = number;
+    state.by_number[number] = leaf;
+    if (leaf.quiet && leaf.previous == null && number != 0) begin
+      report_error($sformatf("slice %0d: first leaf test after reset (#%0d) carries leaf number %0d, not 0", leaf.slice,
+                             leaf.serial, number));
+    end
+    if (leaf.quiet && leaf.previous != null) begin
+      if (leaf.previous.quiet && leaf.previous.bound) begin
+        check_number_step(leaf.previous, leaf);
+      end
+    end
+    if (leaf.quiet && leaf.next != null) begin
+      if (leaf.next.quiet && leaf.next.bound) begin
+        check_number_step(leaf, leaf.next);
+      end
+    end
+  endfunction
+
+  function automatic void retire_leaf(leaf_test leaf);
+    slice_state state;
+    state = slice_model[leaf.slice];
+    foreach (state.open[i]) begin
+      if (state.open[i] == leaf) begin
+        state.open.delete(i);
+        break;
+      end
+    end
+    if (state.by_number.exists(leaf.number) && state.by_number[leaf.number] == leaf) begin
+      state.by_number.delete(leaf.number);
+    end
+    ray_open[leaf.ray] = ray_open[leaf.ray] - 1;
+    if (leaf.parkable) begin
+      ray_parkable_open[leaf.ray] = ray_parkable_open[leaf.ray] - 1;
+      state.parkable_open = state.parkable_open - 1;
+    end
+    if (leaf.latency_check) begin
+      latency_leaves = latency_leaves + 1;
+    end
+    leaves_retired = leaves_retired + 1;
+  endfunction
+
+  function automatic void take_result(int slice, logic [RESULT_WIDTH-1:0] data);
+    slice_state state;
+    leaf_test leaf;
+    int slot;
+    int triangle;
+    int corner;
+    int number;
+    int k;
+    int latency;
+    bit last;
+    logic [31:0] index;
+    state = slice_model[slice];
+    slot = int'(data[RESULT_TRIANGLE_LSB-1:RESULT_SLOT_LSB]);
+    triangle = int'(data[RESULT_CORNER_LSB-1:RESULT_TRIANGLE_LSB]);
+    corner = int'(data[RESULT_LAST_BIT-1:RESULT_CORNER_LSB]);
+    last = data[RESULT_LAST_BIT];
+    number = int'(data[RESULT_WIDTH-1:RESULT_LEAF_LSB]);
+    k = 3 * triangle + corner;
+    results_total = results_total + 1;
+    state.results = state.results + 1;
+    progress_cycle = cycle;
+    if (window_start > 0 && cycle >= window_start && cycle < window_end) begin
+      window_results = window_results + 1;
+    end
+    if (corner == 3) begin
+      report_error($sformatf("slice %0d: result with corner 3 (slot %0d triangle %0d leaf number %0d)", slice, slot, triangle,
+                             number));
+      return;
+    end
+
+    // find the leaf test
+    leaf = null;
+    if (state.by_number.exists(number)) begin
+      leaf = state.by_number[number];
+      if (leaf.slot != slot) begin
+        report_error($sformatf("slice %0d: result for slot %0d carries leaf number %0d, which is outstanding for leaf #%0d of slot %0d",
+                               slice, slot, number, leaf.serial, leaf.slot));
+        return;
+      end
+    end
+    else begin
+      foreach (state.open[i]) begin
+        leaf_test candidate;
+        candidate = state.open[i];
+        if (!candidate.bound && candidate.slot == slot && triangle < candidate.count &&
+            last == (triangle == candidate.count - 1 && corner == 2) && value_matches(candidate, k, data[95:0])) begin
+          leaf = candidate;
+          break;
+        end
+      end
+      if (leaf == null) begin
+        string detail;
+        detail = "no leaf test of that slot is waiting";
+        foreach (state.open[i]) begin
+          if (!state.open[i].bound && state.open[i].slot == slot) begin
+            detail = $sformatf("oldest waiting leaf #%0d first %h count %0d: %s", state.open[i].serial, state.open[i].first,
+                               state.open[i].count,
+                               triangle < state.open[i].count ? describe_expected(state.open[i], k) : "triangle out of range");
+            break;
+          end
+        end
+        report_error($sformatf("slice %0d: unexpected result slot %0d triangle %0d corner %0d last %0b leaf number %0d x %h y %h z %h; %s",
+                               slice, slot, triangle, corner, last, number, data[31:0], data[63:32], data[95:64], detail));
+        return;
+      end
+      bind_leaf(leaf, number);
+    end
+
+    // tags and value
+    if (triangle >= leaf.count) begin
+      report_error($sformatf("slice %0d: leaf #%0d (number %0d) has %0d triangles, result names triangle %0d", slice,
+                             leaf.serial, number, leaf.count, triangle));
+      return;
+    end
+    if (leaf.delivered[k]) begin
+      report_error($sformatf("slice %0d: leaf #%0d (number %0d) triangle %0d corner %0d delivered twice", slice, leaf.serial,
+                             number, triangle, corner));
+      return;
+    end
+    if (last != (triangle == leaf.count - 1 && corner == 2)) begin
+      report_error($sformatf("slice %0d: leaf #%0d triangle %0d corner %0d has last flag %0b", slice, leaf.serial, triangle,
+                             corner, last));
+    end
+    if (!value_matches(leaf, k, data[95:0])) begin
+      report_error($sformatf("slice %0d: leaf #%0d (ray %0d, first %h) triangle %0d corner %0d: got x %h y %h z %h, %s", slice,
+                             leaf.serial, leaf.ray, leaf.first, triangle, corner, data[31:0], data[63:32], data[95:64],
+                             describe_expected(leaf, k)));
+    end
+
+    // order: a vertex that leaves after one issued later must have missed, so its fill has arrived
+    foreach (state.open[i]) begin
+      if (state.open[i] == leaf) begin
+        break;
+      end
+      if (!state.open[i].parkable) begin
+        state.open[i].overtaken = state.open[i].overtaken | ~state.open[i].delivered;
+      end
+    end
+    for (int j = 0; j < k; j++) begin
+      if (!leaf.delivered[j]) begin
+        leaf.overtaken[j] = 1'b1;
+      end
+    end
+    index = leaf.first + 32'(k);
+    if (leaf.overtaken[k]) begin
+      overtaken_checked = overtaken_checked + 1;
+      if (!last_fill.exists(index) || last_fill[index] < leaf.accept_cycle) begin
+        report_error($sformatf("slice %0d: leaf #%0d triangle %0d corner %0d (index %h) left after a vertex issued later, but no fill of its index arrived since the leaf test was accepted",
+                               slice, leaf.serial, triangle, corner, index));
+      end
+    end
+
+    // hit latency and setup latency
+    if (leaf.latency_check) begin
+      if (state.ready_low_cycle >= leaf.accept_cycle || state.fill_disturb_cycle >= leaf.accept_cycle) begin
+        leaf.latency_check = 1'b0;
+        latency_voided = latency_voided + 1;
+      end
+      else begin
+        latency = cycle - SEEN - leaf.accept_cycle - k;
+        latency_histogram[latency < 31 ? latency : 31] = latency_histogram[latency < 31 ? latency : 31] + 1;
+        if (latency > HIT_LATENCY_LIMIT) begin
+          report_error($sformatf("slice %0d: leaf #%0d accepted at edge E = %0d: vertex %0d on the port from edge E+%0d+k, limit E+%0d+k",
+                                 slice, leaf.serial, leaf.accept_cycle, k, latency, HIT_LATENCY_LIMIT));
+        end
+      end
+    end
+    if (leaf.setup_check && k == 0) begin
+      leaf.setup_check = 1'b0;
+      if (state.ready_low_cycle < leaf.accept_cycle && state.fill_disturb_cycle < leaf.accept_cycle &&
+          packets_accepted == leaf.packet_number) begin
+        latency = cycle - SEEN - leaf.setup_cycle;
+        setup_checks = setup_checks + 1;
+        if (latency > setup_latency_worst) begin
+          setup_latency_worst = latency;
+        end
+        if (latency > SETUP_LATENCY_LIMIT) begin
+          report_error($sformatf("slice %0d: first vertex of leaf #%0d is on the port %0d cycles after its ray's setup (edge %0d), limit %0d",
+                                 slice, leaf.serial, latency, leaf.setup_cycle, SETUP_LATENCY_LIMIT));
+        end
+      end
+    end
+
+    // bookkeeping
+    leaf.delivered[k] = 1'b1;
+    leaf.delivered_count = leaf.delivered_count + 1;
+    if (state.waiting.exists(index)) begin
+      state.waiting[index] = state.waiting[index] - 1;
+      if (state.waiting[index] == 0) begin
+        state.waiting.delete(index);
+      end
+    end
+    if (leaf.generation == generation) begin
+      state.warm[index] = 1'b1;
+    end
+    if (leaf.delivered_count == 3 * leaf.count) begin
+      retire_leaf(leaf);
+    end
+  endfunction
+
+  // MEMORY MODEL
+  function automatic void take_request(logic [MREQ_WIDTH-1:0] data);
+    memory_request request;
+    logic [31:0] index;
+    index = data[31:0];
+    last_touch[index] = cycle;
+    requests_total = requests_total + 1;
+    progress_cycle = cycle;
+    if (in_flight.exists(index) && in_flight[index] > 0) begin
+      report_error($sformatf("request for index %h while an earlier request for it has not been filled", index));
+    end
+    outstanding_requests = outstanding_requests + 1;
+    if (outstanding_requests > max_outstanding) begin
+      max_outstanding = outstanding_requests;
+    end
+    if (outstanding_requests > MERGE_TABLE_DEPTH) begin
+      report_error($sformatf("%0d requests outstanding, the merge table holds %0d", outstanding_requests, MERGE_TABLE_DEPTH));
+    end
+    if (in_flight.exists(index)) begin
+      in_flight[index] = in_flight[index] + 1;
+    end
+    else begin
+      in_flight[index] = 1;
+    end
+    request = new;
+    request.index = index;
+    request.base = data[63:32];
+    if (slow_delay.exists(index)) begin
+      request.due = cycle + slow_delay[index];
+    end
+    else begin
+      request.due = cycle + bus.range(fill_delay_min, fill_delay_max);
+    end
+    memory_pending.push_back(request);
+  endfunction
+
+  function automatic void take_fill(logic [FILL_WIDTH-1:0] data);
+    logic [31:0] index;
+    index = data[127:96];
+    progress_cycle = cycle;
+    if (fill_is_stray) begin
+      strays_sent = strays_sent + 1;
+      return;
+    end
+    fills_total = fills_total + 1;
+    last_touch[index] = cycle;
+    if (in_flight.exists(index)) begin
+      in_flight[index] = in_flight[index] - 1;
+      if (in_flight[index] == 0) begin
+        in_flight.delete(index);
+      end
+    end
+    outstanding_requests = outstanding_requests - 1;
+    last_fill[index] = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_model[s].waiting.exists(index)) begin
+        slice_model[s].fill_disturb_cycle = cycle;
+      end
+    end
+  endfunction
+
+  // A stray fill is sent only for an index that no request and no waiting vertex holds, and that nothing has touched
+  // lately: a miss offered just before its fill is requested again, so the merge table can hold an index that no vertex
+  // waits for, and memory would then be answering that request.
+  function automatic bit stray_allowed(logic [31:0] index);
+    if (in_flight.exists(index)) begin
+      return 1'b0;
+    end
+    if (last_touch.exists(index) && cycle - last_touch[index] <= 64) begin
+      return 1'b0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_model[s].waiting.exists(index)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // RESET
+  function automatic void flush_for_reset();
+    reset_pending.delete();
+    foreach (memory_pending[i]) begin
+      reset_pending.push_back(memory_pending[i].index);
+      reset_fill_queue.push_back(memory_pending[i].index);
+    end
+    memory_pending.delete();
+    in_flight.delete();
+    outstanding_requests = 0;
+    ingress_queue.delete();
+    stray_queue.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_model[s].open.delete();
+      slice_model[s].by_number.delete();
+      slice_model[s].waiting.delete();
+      slice_model[s].last_leaf = null;
+      slice_model[s].parkable_open = 0;
+    end
+    for (int ray = 0; ray < SLICES * SLOTS; ray++) begin
+      ray_known[ray] = 1'b0;
+      ray_open[ray] = 0;
+      ray_parkable_open[ray] = 0;
+      ray_queued[ray] = 0;
+      ray_setup_cycle[ray] = -1000000;
+      ray_setup_packet[ray] = -1000000;
+    end
+    last_setup_ray = -1;
+    last_setup_cycle = -1000000;
+    earlier_setup_cycle = -1000000;
+    previous_mreq_valid = 1'b0;
+    previous_res_valid = '0;
+    current_base = 32'd0;
+    clear_cache_model();
+  endfunction
+
+  // CLOCK
+  int period_ps;
+  initial begin
+    real period_ns;
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    clk = 1'b0;
+    #(1ps);
+    if ($realtime == 0) begin
+      $display("BENCH FAIL: the time precision is coarser than 1 ps; run with a timescale of 1ns/1ps");
+      $finish;
+    end
+    forever begin
+      #(low_ps * 1ps - 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+      #(1ps);
+    end
+  end
+
+  // MONITOR, MEMORY, LANES AND INGRESS DRIVER
+  always @(posedge clk) begin
+    bit accepted;
+    cycle = cycle + 1;
+    accepted = 1'b0;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_edge = cycle;
+        resets_done = resets_done + 1;
+        if (in_valid && in_ready === 1'b1) begin
+          packets_discarded = packets_discarded + 1;
+        end
+        flush_for_reset();
+        in_valid <= 1'b0;
+      end
+      else begin
+        if (in_valid && in_ready === 1'b1) begin
+          void'(ingress_queue.pop_front());
+          packets_discarded = packets_discarded + 1;
+          accepted = 1'b1;
+        end
+        if (after_first_reset && cycle >= reset_edge + RESET_QUIET_EDGE + SEEN) begin
+          check_outputs_low();
+        end
+      end
+      progress_cycle = cycle;
+    end
+    else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_edge = cycle;
+        awaiting_ready = 1'b1;
+        awaiting_first_accept = 1'b1;
+        if (cycle >= reset_edge + RESET_QUIET_EDGE + SEEN) begin
+          check_outputs_low();
+        end
+        after_first_reset = 1'b1;
+        progress_cycle = cycle;
+      end
+      sample_ports(accepted);
+    end
+    drive_ports(accepted);
+
+    if (cycle >= max_cycles) begin
+      report_error($sformatf("watchdog: run reached %0d cycles", max_cycles));
+      dump_state();
+      finish_run();
+    end
+  end
+
+  function automatic void check_outputs_low();
+    if (in_ready !== 1'b0 || mreq_valid !== 1'b0 || res_valid !== '0) begin
+      report_error($sformatf("reset: in_ready %b mreq_valid %b res_valid %b sampled at edge R+%0d (R = %0d), low from edge R+%0d on",
+                             in_ready, mreq_valid, res_valid, cycle - reset_edge, reset_edge, RESET_QUIET_EDGE));
+    end
+  endfunction
+
+  function automatic bit work_outstanding();
+    if (ingress_queue.size() > 0 || memory_pending.size() > 0) begin
+      return 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_model[s].open.size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void sample_ports(output bit accepted);
+    accepted = 1'b0;
+
+    // x checks on control outputs once reset has acted
+    if (after_first_reset && $isunknown({in_ready, mreq_valid, res_valid})) begin
+      report_error($sformatf("unknown control output: in_ready %b mreq_valid %b res_valid %b", in_ready, mreq_valid,
+                             res_valid));
+    end
+
+    // ready after reset
+    if (awaiting_ready) begin
+      if (in_ready === 1'b1) begin
+        awaiting_ready = 1'b0;
+        if (cycle - SEEN - release_edge > first_ready_worst) begin
+          first_ready_worst = cycle - SEEN - release_edge;
+        end
+      end
+      else if (cycle >= release_edge + READY_DEADLINE + SEEN) begin
+        awaiting_ready = 1'b0;
+        report_error($sformatf("reset: in_ready still low when sampled at edge %0d, reset ended at edge F = %0d, must rise by edge F+%0d",
+                               cycle, release_edge, READY_DEADLINE));
+      end
+    end
+
+    // ingress
+    if (in_valid && in_ready === 1'b1) begin
+      if (ingress_queue.size() == 0 || ingress_queue[0] != in_data) begin
+        report_error("bench: the offered packet is not the head of the ingress queue");
+      end
+      accept_packet(ingress_queue.pop_front());
+      accepted = 1'b1;
+      awaiting_first_accept = 1'b0;
+    end
+
+    // memory requests
+    if (previous_mreq_valid && !previous_mreq_taken && (mreq_valid !== 1'b1 || mreq_data !== previous_mreq_data)) begin
+      report_error($sformatf("mreq_valid fell or mreq_data changed before the transfer (was %h, now valid %b data %h)",
+                             previous_mreq_data, mreq_valid, mreq_data));
+    end
+    if (mreq_valid === 1'b1 && $isunknown(mreq_data)) begin
+      report_error("unknown mreq_data while mreq_valid is high");
+    end
+    if (mreq_valid === 1'b1 && mreq_ready) begin
+      take_request(mreq_data);
+    end
+    previous_mreq_valid = mreq_valid === 1'b1;
+    previous_mreq_taken = mreq_ready;
+    previous_mreq_data = mreq_data;
+
+    // fills driven in the cycle before this edge
+    if (fill_valid) begin
+      take_fill(fill_data);
+    end
+
+    // results
+    for (int s = 0; s < SLICES; s++) begin
+      logic [RESULT_WIDTH-1:0] data;
+      data = res_data[RESULT_WIDTH*s +: RESULT_WIDTH];
+      if (!res_ready[s]) begin
+        slice_model[s].ready_low_cycle = cycle;
+      end
+      if (previous_res_valid[s] && !previous_res_taken[s] &&
+          (res_valid[s] !== 1'b1 || data !== previous_res_data[RESULT_WIDTH*s +: RESULT_WIDTH])) begin
+        report_error($sformatf("slice %0d: res_valid fell or res_data changed before the transfer", s));
+      end
+      // coordinates of a ray without data since reset are unspecified, so only the tags must be known here
+      if (res_valid[s] === 1'b1 && $isunknown(data[RESULT_WIDTH-1:RESULT_SLOT_LSB])) begin
+        report_error($sformatf("slice %0d: unknown tag bits in res_data while res_valid is high", s));
+      end
+      if (res_valid[s] === 1'b1 && res_ready[s]) begin
+        take_result(s, data);
+      end
+      previous_res_valid[s] = res_valid[s] === 1'b1;
+      previous_res_taken[s] = res_ready[s];
+    end
+    previous_res_data = res_data;
+
+    // progress watchdog
+    if (work_outstanding() && cycle - progress_cycle > STUCK_CYCLES) begin
+      report_error($sformatf("watchdog: no transfer on any port for %0d cycles with work outstanding", STUCK_CYCLES));
+      dump_state();
+      finish_run();
+    end
+  endfunction
+
+  function automatic void drive_ports(bit accepted);
+    int due_count;
+    int pick;
+    logic [31:0] index;
+
+    // ingress: hold an offered packet until it is taken
+    if (!in_valid || accepted || !rst_n) begin
+      if (ingress_queue.size() > 0 && (!rst_n || awaiting_first_accept || !bus.chance(in_gap_percent))) begin
+        in_valid <= 1'b1;
+        in_data <= ingress_queue[0];
+      end
+      else begin
+        in_valid <= 1'b0;
+      end
+    end
+
+    // fills: poison during reset and before the first packet after it, then memory answers, then strays
+    fill_valid <= 1'b0;
+    fill_is_stray <= 1'b0;
+    if ((!rst_n || awaiting_first_accept) && reset_fill_queue.size() > 0) begin
+      index = reset_fill_queue.pop_front();
+      fill_valid <= 1'b1;
+      fill_is_stray <= 1'b1;
+      fill_data <= {index, vertex_value(current_base, index, 1'b1)};
+    end
+    else if (rst_n) begin
+      due_count = 0;
+      foreach (memory_pending[i]) begin
+        if (memory_pending[i].due <= cycle) begin
+          due_count = due_count + 1;
+        end
+      end
+      if (due_count > 0 && bus.chance(fill_percent)) begin
+        pick = bus.below(due_count);
+        foreach (memory_pending[i]) begin
+          if (memory_pending[i].due <= cycle) begin
+            if (pick == 0) begin
+              fill_valid <= 1'b1;
+              fill_data <= {memory_pending[i].index, vertex_value(memory_pending[i].base, memory_pending[i].index, 1'b0)};
+              memory_pending.delete(i);
+              break;
+            end
+            pick = pick - 1;
+          end
+        end
+      end
+      else if (stray_queue.size() > 0) begin
+        index = stray_queue.pop_front();
+        if (stray_allowed(index)) begin
+          fill_valid <= 1'b1;
+          fill_is_stray <= 1'b1;
+          fill_data <= {index, vertex_value(current_base, index, 1'b1)};
+        end
+        else begin
+          strays_skipped = strays_skipped + 1;
+        end
+      end
+    end
+
+    // lanes and memory readiness
+    mreq_ready <= bus.chance(mreq_ready_percent);
+    for (int s = 0; s < SLICES; s++) begin
+      if (stall_percent > 0 && cycle >= stall_until[s] && bus.below(1000) < stall_percent) begin
+        stall_until[s] = cycle + bus.range(10, 80);
+      end
+      res_ready[s] <= cycle >= stall_until[s] && bus.chance(res_ready_percent[s]);
+    end
+  endfunction
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Tests name rays by slice and a small number; the slots are spread over all 64.
+  function automatic int make_ray(int slice, int number);
+    return slice * SLOTS + (number * 37 + slice * 13) % SLOTS;
+  endfunction
+
+  task automatic issue(logic [IN_WIDTH-1:0] packet);
+    int ray;
+    ray = int'(packet[200:192]);
+    if (packet[255:253] <= PACKET_LEAF) begin
+      ray_queued[ray] = ray_queued[ray] + 1;
+    end
+    ingress_queue.push_back(packet);
+  endtask
+
+  task automatic issue_paced(logic [IN_WIDTH-1:0] packet, int depth);
+    while (ingress_queue.size() >= depth) begin
+      @(negedge clk);
+    end
+    issue(packet);
+  endtask
+
+  task automatic issue_setup(int ray, bit instance_entry);
+    issue(setup_packet(ray, instance_entry, random_origin(), random_direction()));
+  endtask
+
+  function automatic bit recently_used(int ray, logic [31:0] first);
+    for (int i = 0; i < 16 && i < recent_count[ray]; i++) begin
+      if (recent_first[ray][i] == first) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic issue_leaf(int ray, logic [31:0] first, int count, int depth = 0);
+    recent_first[ray][recent_count[ray] % 16] = first;
+    recent_count[ray] = recent_count[ray] + 1;
+    if (depth > 0) begin
+      issue_paced(leaf_packet(ray, first, count), depth);
+    end
+    else begin
+      issue(leaf_packet(ray, first, count));
+    end
+  endtask
+
+  // A first index that the ray has not used lately, so that its open leaf tests stay distinct.
+  function automatic logic [31:0] fresh_first(int ray, logic [31:0] low, int span);
+    logic [31:0] first;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      first = low + 32'(stim.below(span));
+      if (!recently_used(ray, first)) begin
+        return first;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic bit unit_quiet();
+    return ingress_queue.size() == 0 && !in_valid && !work_outstanding() && outstanding_requests == 0;
+  endfunction
+
+  task automatic wait_quiet();
+    while (!unit_quiet()) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_ray_idle(int ray);
+    while (ray_open[ray] > 0 || ray_queued[ray] > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic set_ready_all(int percent);
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = percent;
+    end
+  endtask
+
+  task automatic setup_rays(int slots);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int slot = 0; slot < slots; slot++) begin
+        issue_setup(make_ray(s, slot), 1'b0);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Leaves of eight triangles over [window, window + WINDOW_SPAN) in every slice: one index a set, so later lookups hit.
+  task automatic warm_window(logic [31:0] window, int slots);
+    for (int j = 0; j < WINDOW_SPAN / 24; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        issue_leaf(make_ray(s, j % slots), window + 32'(24 * j), 8);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  function automatic logic [31:0] hit_first(int ray, logic [31:0] window, int count);
+    return fresh_first(ray, window, WINDOW_SPAN - 3 * count + 1);
+  endfunction
+
+  task automatic apply_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+  endtask
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    logic [31:0] window;
+    int ray;
+    window = 32'h0001_0000;
+    setup_rays(4);
+    warm_window(window, 4);
+    window_start = cycle + 400;
+    window_end = window_start + 4096;
+    while (cycle < window_end + 8) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ray = make_ray(s, stim.below(4));
+        issue_leaf(ray, hit_first(ray, window, 8), 8, 8);
+      end
+    end
+    wait_quiet();
+    $display("FIGURE vertices_per_cycle %0.3f", real'(window_results) / 4096.0);
+    $display("FIGURE slices %0d", SLICES);
+    if (requests_total > 0 && window_results < 4096 * SLICES) begin
+      $display("NOTE workload: %0d results in the window; %0d memory requests in the run", window_results, requests_total);
+    end
+  endtask
+
+  task automatic test_misses();
+    logic [31:0] first;
+    int count;
+    setup_rays(6);
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+
+    // cold misses of one index in every slice
+    for (int rep = 0; rep < 6; rep++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        issue_leaf(make_ray(s, rep % 6), 32'h0000_4000 + 32'(24 * rep), 8);
+      end
+    end
+    wait_quiet();
+
+    // two rays of one slice waiting on one vertex, under result backpressure
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = stim.range(30, 80);
+    end
+    for (int rep = 0; rep < 6; rep++) begin
+      first = 32'h0000_6000 + 32'(32 * rep);
+      for (int s = 0; s < SLICES; s++) begin
+        count = stim.range(1, 8);
+        issue_leaf(make_ray(s, 3), first, count);
+        issue_leaf(make_ray(s, 4), first, stim.range(1, 8));
+        if (stim.chance(50)) begin
+          issue_leaf(make_ray(s, 5), first + 32'(stim.range(1, 5)), stim.range(1, 4));
+        end
+      end
+    end
+    wait_quiet();
+    set_ready_all(100);
+
+    // many indices in one set, twice
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int s = 0; s < SLICES; s += 2) begin
+          issue_leaf(make_ray(s + pass, j % 6), 32'h0000_8000 + 32'(256 * j) + 32'(s), stim.range(1, 8));
+        end
+      end
+    end
+    wait_quiet();
+
+    // indices that wrap past 2^32 - 1, cold and then warm
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        issue_leaf(make_ray(s, s % 6), 32'hFFFF_FFF0 + 32'(stim.below(16)), 8);
+      end
+      wait_quiet();
+    end
+
+    // fast fills: refetches while a fill is being written, merged misses meeting their fill
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = stim.range(50, 100);
+    end
+    for (int rep = 0; rep < 60; rep++) begin
+      int ray;
+      ray = make_ray(stim.below(SLICES), stim.below(6));
+      issue_leaf(ray, fresh_first(ray, 32'h0000_A000, 48), stim.range(1, 8));
+      wait_cycles(stim.below(4));
+    end
+    wait_quiet();
+    set_ready_all(100);
+  endtask
+
+  task automatic test_backpressure();
+    int ray;
+    setup_rays(4);
+    mreq_ready_percent = 35;
+    fill_delay_min = 1;
+    fill_delay_max = 60;
+    in_gap_percent = 20;
+    stall_percent = 8;
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = (s % 4 == 0) ? 25 : (s % 4 == 1) ? 45 : (s % 4 == 2) ? 75 : 95;
+    end
+    for (int i = 0; i < 240; i++) begin
+      ray = make_ray(stim.below(SLICES), stim.below(4));
+      issue_leaf(ray, fresh_first(ray, 32'h0002_0000, 768), stim.range(1, 8), 4);
+      if (i == 120) begin
+        for (int s = 0; s < SLICES; s++) begin
+          res_ready_percent[s] = stim.range(5, 100);
+        end
+        mreq_ready_percent = 10;
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_order();
+    logic [31:0] window;
+    int ray;
+    int other;
+    int busy [6];
+    window = 32'h0003_0000;
+    check_latency = 1'b1;
+    setup_rays(8);
+    warm_window(window, 8);
+    for (int iteration = 0; iteration < 30; iteration++) begin
+      ray = make_ray(stim.below(SLICES), stim.below(8));
+      other = make_ray(stim.below(SLICES), stim.below(8));
+      if (other == ray) begin
+        other = (ray + 1) % (SLICES * SLOTS);
+      end
+      case (iteration % 6)
+        0: begin
+          // setup, instance entry and leaf test back to back: the leaf uses the instance entry
+          issue_setup(ray, 1'b0);
+          issue_setup(ray, 1'b1);
+          issue_leaf(ray, hit_first(ray, window, 4), stim.range(1, 8));
+        end
+        1: begin
+          // setup S1, leaf L, setup S2: L uses S1
+          issue_setup(ray, 1'b0);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          issue_setup(ray, 1'b0);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        2: begin
+          // six busy rays against a four-entry parking buffer, with idle rays passing
+          for (int b = 0; b < 6; b++) begin
+            busy[b] = make_ray((stim.below(2) == 0) ? (ray / SLOTS) : stim.below(SLICES), stim.below(8));
+            wait_ray_idle(busy[b]);
+          end
+          for (int b = 0; b < 6; b++) begin
+            issue_setup(busy[b], b % 2 == 1);
+            issue_leaf(busy[b], hit_first(busy[b], window, 8), stim.range(1, 8));
+            issue_leaf(other, hit_first(other, window, 8), stim.range(1, 3));
+          end
+          issue_setup(busy[0], 1'b1);
+          issue_leaf(busy[0], hit_first(busy[0], window, 8), stim.range(1, 8));
+        end
+        3: begin
+          // a ray's packets alternate with its setups
+          issue_setup(ray, 1'b0);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          issue_setup(ray, 1'b1);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          issue_setup(ray, 1'b0);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        4: begin
+          // setup latency: idle unit, setup then its leaf test, every vertex a hit
+          wait_quiet();
+          wait_cycles(BUSY_CYCLES);
+          issue_setup(ray, stim.below(2) == 1);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          wait_quiet();
+        end
+        default: begin
+          // a leaf test with a missing vertex, then a setup of its ray: the waiting vertex keeps the old ray data
+          issue_leaf(ray, 32'h0004_0000 + 32'(iteration * 256) + 32'(WINDOW_SPAN + 8 * (iteration % 2)), 2);
+          issue_setup(ray, 1'b0);
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+      endcase
+      if (iteration % 2 == 1) begin
+        wait_quiet();
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] window;
+    logic [31:0] cold;
+    int ray;
+    window = 32'h0005_0000;
+    issue(config_packet(32'h0000_0100, 1'b1, 1'b1));
+    setup_rays(4);
+    warm_window(window, 4);
+    fill_delay_min = 20;
+    fill_delay_max = 60;
+
+    // leaf tests queued in every slice, then a new base with invalidate
+    for (int rep = 0; rep < 3; rep++) begin
+      for (int j = 0; j < 6; j++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          issue_leaf(make_ray(s, j % 4), 32'h0006_0000 + 32'(24 * (j + 6 * rep)), 8);
+        end
+      end
+      issue(config_packet(32'h0010_0000 + 32'(rep * 32'h1000), 1'b1, 1'b1));
+      for (int j = 0; j < 6; j++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          ray = make_ray(s, (j + 1) % 4);
+          issue_leaf(ray, 32'h0006_0000 + 32'(24 * (j + 6 * rep)) + 32'(stim.below(3)), 8);
+        end
+      end
+      wait_quiet();
+    end
+
+    // a configuration right behind one leaf test with every slice idle: the leaf fetches under the old base
+    for (int rep = 0; rep < 4; rep++) begin
+      cold = 32'h0007_0000 + 32'(rep * 512);
+      ray = make_ray(stim.below(SLICES), stim.below(4));
+      issue_leaf(ray, cold, stim.range(1, 8));
+      issue(config_packet(32'h0020_0000 + 32'(rep * 32'h100), 1'b1, 1'b0));
+      issue_leaf(make_ray((ray / SLOTS + 1) % SLICES, 0), cold, 8);
+      issue_leaf(make_ray(ray / SLOTS, (ray % SLOTS + 1) % 4), cold, 8);
+      wait_quiet();
+    end
+
+    // invalidate alone, neither bit, reserved kinds, and configurations under result backpressure
+    issue(config_packet(32'hFFFF_F000, 1'b1, 1'b1));
+    for (int s = 0; s < SLICES; s++) begin
+      issue_leaf(make_ray(s, 2), 32'h0000_0FF8, 3);
+    end
+    issue(config_packet(32'hFFFF_FFFF, 1'b0, 1'b1));
+    for (int s = 0; s < SLICES; s++) begin
+      issue_leaf(make_ray(s, 0), 32'h0007_0000, 8);
+    end
+    issue(reserved_packet());
+    issue(config_packet(32'h1234_5678, 1'b0, 1'b0));
+    issue(reserved_packet());
+    for (int s = 0; s < SLICES; s++) begin
+      issue_leaf(make_ray(s, 1), 32'h0007_0000, 8);
+      issue(reserved_packet());
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = stim.range(10, 60);
+    end
+    for (int rep = 0; rep < 6; rep++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ray = make_ray(s, stim.below(4));
+        issue_leaf(ray, fresh_first(ray, 32'h0008_0000, 1024), stim.range(1, 8));
+      end
+      issue(config_packet(32'h0030_0000 + 32'(rep * 32'h40), stim.below(2) == 1, stim.below(3) == 0));
+    end
+    wait_quiet();
+    set_ready_all(100);
+  endtask
+
+  task automatic test_reset();
+    int ray;
+    logic [31:0] index;
+    setup_rays(4);
+    for (int round = 0; round < 3; round++) begin
+      fill_delay_min = 5;
+      fill_delay_max = 30;
+      for (int s = 0; s < SLICES; s++) begin
+        res_ready_percent[s] = stim.range(40, 100);
+      end
+      for (int j = 0; j < 8; j++) begin
+        slow_delay[32'h0009_0000 + 32'(round * 4096) + 32'(j * 3)] = 200;
+      end
+
+      // traffic with fills due, then reset in the middle of it
+      for (int i = 0; i < 40; i++) begin
+        ray = make_ray(stim.below(SLICES), stim.below(4));
+        issue_leaf(ray, 32'h0009_0000 + 32'(round * 4096) + 32'(3 * stim.below(64)), stim.range(1, 8), 4);
+      end
+      wait_cycles(30 + 10 * round);
+      if (memory_pending.size() == 0) begin
+        report_error("bench: no fill was due when the reset was applied");
+      end
+      apply_reset(3 + 4 * round);
+
+      // the packet offered in the first cycle that in_ready is high
+      case (round)
+        0: begin
+          issue_leaf(make_ray(2, 10), reset_pending.size() > 0 ? reset_pending[0] : 32'h0009_0000, 3);
+        end
+        1: begin
+          issue_setup(make_ray(5, 1), 1'b0);
+          issue_leaf(make_ray(5, 1), reset_pending.size() > 0 ? reset_pending[0] : 32'h0009_0000, 8);
+        end
+        default: begin
+          issue(config_packet(32'h0000_0200, 1'b1, 1'b0));
+          issue_leaf(make_ray(7, 2), reset_pending.size() > 0 ? reset_pending[0] : 32'h0009_0000, 8);
+        end
+      endcase
+      release_reset();
+      set_ready_all(100);
+
+      // every index whose fill was due at the reset, fetched again with fresh rays
+      wait_cycles(2);
+      setup_rays(4);
+      for (int i = 0; i < reset_pending.size(); i++) begin
+        ray = make_ray(i % SLICES, i % 4);
+        issue_leaf(ray, reset_pending[i], 1, 4);
+      end
+      wait_quiet();
+
+      // stray fills with no request, then lookups of those indices
+      for (int i = 0; i < 6; i++) begin
+        index = 32'h000C_0000 + 32'(round * 1024) + 32'(i * 7);
+        stray_queue.push_back(index);
+      end
+      wait_cycles(12);
+      for (int i = 0; i < 6; i++) begin
+        issue_leaf(make_ray(i % SLICES, 0), 32'h000C_0000 + 32'(round * 1024) + 32'(i * 7), 1);
+      end
+      wait_quiet();
+    end
+    if (resets_done < 4) begin
+      report_error("bench: the reset run applied fewer resets than planned");
+    end
+  endtask
+
+  task automatic test_latency();
+    logic [31:0] window;
+    logic [31:0] slow_index;
+    int ray;
+    int other;
+    int slice;
+    window = 32'h000D_0000;
+    check_latency = 1'b1;
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+    setup_rays(8);
+    warm_window(window, 8);
+    for (int iteration = 0; iteration < 40; iteration++) begin
+      wait_quiet();
+      slice = stim.below(SLICES);
+      ray = make_ray(slice, stim.below(8));
+      other = make_ray(stim.below(2) == 0 ? slice : stim.below(SLICES), stim.below(8));
+      if (other == ray) begin
+        other = make_ray(slice, (ray % SLOTS + 1) % 8);
+      end
+      case (iteration % 5)
+        0: begin
+          if (iteration % 2 == 0) begin
+            issue_setup(ray, 1'b0);
+          end
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        1: begin
+          // a leaf test of a busy ray waits for its instance entry while another ray's leaf passes
+          issue_setup(other, 1'b1);
+          issue_leaf(other, hit_first(other, window, 8), stim.range(1, 8));
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        2: begin
+          // setups of other rays in flight
+          for (int b = 0; b < 3; b++) begin
+            int busy_ray;
+            busy_ray = make_ray(stim.below(SLICES), 8 + b);
+            issue_setup(busy_ray, b == 1);
+          end
+          wait_cycles(stim.below(6));
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        3: begin
+          // a ray write for a ray whose vertex waits on a slow fill, then an all-hit leaf of another ray there
+          other = make_ray(slice, (ray % SLOTS + 1) % 8);
+          slow_index = window + 32'(WINDOW_SPAN) + 32'h0001_0000 * 32'(iteration + 1) + 32'(stim.below(12));
+          slow_delay[slow_index] = 400;
+          issue_leaf(other, slow_index, 1);
+          while (!in_flight.exists(slow_index) || slice_model[slice].open.size() == 0 ||
+                 slice_model[slice].open[0].delivered_count < 2) begin
+            @(negedge clk);
+          end
+          wait_cycles(4);
+          issue_setup(other, 1'b0);
+          wait_cycles(stim.range(0, 20));
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+        end
+        default: begin
+          // back-to-back leaf tests of two slices
+          issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+          issue_leaf(make_ray((slice + 1) % SLICES, stim.below(8)), 32'(window) + 32'(stim.below(200)), stim.range(1, 8));
+        end
+      endcase
+    end
+    wait_quiet();
+    if (latency_leaves < 30) begin
+      report_error($sformatf("bench: hit latency was checked on only %0d leaf tests", latency_leaves));
+    end
+  endtask
+
+  task automatic test_wrap();
+    logic [31:0] window;
+    logic [31:0] slow_index;
+    int slice;
+    int ray;
+    window = 32'h000E_0000;
+    setup_rays(4);
+    warm_window(window, 4);
+    for (int round = 0; round < 2; round++) begin
+      slice = round == 0 ? 0 : 5;
+      slow_index = window + 32'(WINDOW_SPAN + 4) + 32'h0001_0000 * 32'(round + 1);
+      slow_delay[slow_index] = 600;
+      issue_leaf(make_ray(slice, 0), slow_index, 1);
+      while (!in_flight.exists(slow_index)) begin
+        @(negedge clk);
+      end
+      for (int i = 0; i < 72; i++) begin
+        ray = make_ray(slice, 1 + i % 3);
+        issue_leaf(ray, hit_first(ray, window, 1), 1, 4);
+      end
+      while (slice_model[slice].open.size() > 1) begin
+        @(negedge clk);
+      end
+      if (slice_model[slice].open.size() == 1 && slice_model[slice].open[0].first == slow_index) begin
+        wrap_leaves = wrap_leaves + 72;
+        $display("NOTE wrap: 72 leaf tests of slice %0d finished while leaf #%0d (number %0d) waited for index %h",
+                 slice, slice_model[slice].open[0].serial, slice_model[slice].open[0].number, slow_index);
+      end
+      else begin
+        report_error("bench: the slow leaf test finished before the later leaf tests wrapped the leaf numbers");
+      end
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_corner();
+    int ray;
+    logic [95:0] origin;
+    for (int which = 0; which < 96; which++) begin
+      ray = make_ray(which % SLICES, which / SLICES);
+      origin = which % 3 == 0 ? {corner_float(), corner_float(), corner_float()} : random_origin();
+      issue(setup_packet(ray, which % 4 == 3, origin, corner_direction(which)));
+      issue_leaf(ray, 32'h000F_0000 + 32'(stim.below(4096)), stim.range(1, 8));
+    end
+    wait_quiet();
+    for (int which = 0; which < 96; which++) begin
+      ray = make_ray(which % SLICES, which / SLICES);
+      wait_ray_idle(ray);
+      issue_leaf(ray, 32'h000F_0000 + 32'(stim.below(4096)), stim.range(1, 8));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_random();
+    int ray;
+    int pick;
+    int base_writes;
+    for (int s = 0; s < SLICES; s++) begin
+      res_ready_percent[s] = stim.range(20, 100);
+    end
+    mreq_ready_percent = stim.range(30, 100);
+    fill_delay_min = 1;
+    fill_delay_max = stim.range(5, 80);
+    in_gap_percent = stim.range(0, 40);
+    stall_percent = stim.range(0, 6);
+    fill_percent = stim.range(40, 100);
+    base_writes = 0;
+    for (int i = 0; i < 400; i++) begin
+      pick = stim.below(100);
+      ray = make_ray(stim.below(SLICES), stim.below(12));
+      if (pick < 14) begin
+        issue_paced(setup_packet(ray, pick < 5, random_origin(), random_direction()), 6);
+      end
+      else if (pick < 17) begin
+        if (base_writes >= MAX_EPOCHS - 2) begin
+          issue_paced(config_packet(32'(stim.below(4)) << 12, stim.below(2) == 1, 1'b1), 6);
+          base_writes = 0;
+        end
+        else begin
+          issue_paced(config_packet(32'(stim.below(4)) << 12, stim.below(2) == 1, stim.below(2) == 1), 6);
+          base_writes = base_writes + 1;
+        end
+      end
+      else if (pick < 19) begin
+        issue_paced(reserved_packet(), 6);
+      end
+      else if (pick < 20) begin
+        stray_queue.push_back(32'h0010_0000 + 32'(stim.below(408)));
+      end
+      else begin
+        // a ray without data since reset keeps one leaf test open, so its results are told apart by tags alone
+        if (!ray_known[ray]) begin
+          wait_ray_idle(ray);
+        end
+        if (stim.chance(5)) begin
+          issue_leaf(ray, fresh_first(ray, 32'hFFFF_FFE8, 24), stim.range(1, 8), 6);
+        end
+        else begin
+          issue_leaf(ray, fresh_first(ray, 32'h0010_0000, 384), stim.range(1, 8), 6);
+        end
+        if (!ray_known[ray]) begin
+          wait_ray_idle(ray);
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 40000;
+    end
+    stim = new(64'(seed) * 64'h0000_0001_0000_0001 + 64'h1234);
+    bus = new(64'(seed) * 64'h0000_0001_0000_0003 + 64'h5678);
+    value_salt = mix(64'(seed));
+    corner_values = test_name == "corner";
+    cycle = 0;
+    errors = 0;
+    finishing = 1'b0;
+    packets_accepted = 0;
+    leaf_serial = 0;
+    generation = 0;
+    outstanding_requests = 0;
+    max_outstanding = 0;
+    progress_cycle = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    results_total = 0;
+    leaves_accepted = 0;
+    leaves_retired = 0;
+    setups_accepted = 0;
+    configs_accepted = 0;
+    reserved_accepted = 0;
+    requests_total = 0;
+    fills_total = 0;
+    strays_sent = 0;
+    strays_skipped = 0;
+    packets_discarded = 0;
+    latency_leaves = 0;
+    latency_voided = 0;
+    setup_checks = 0;
+    setup_latency_worst = 0;
+    overtaken_checked = 0;
+    number_steps_checked = 0;
+    window_results = 0;
+    wrap_leaves = 0;
+    for (int value = 0; value < 32; value++) begin
+      latency_histogram[value] = 0;
+    end
+    in_gap_percent = 0;
+    mreq_ready_percent = 100;
+    fill_percent = 100;
+    fill_delay_min = 8;
+    fill_delay_max = 30;
+    stall_percent = 0;
+    garbage_bits = 1'b1;
+    check_latency = 1'b1;
+    window_start = 0;
+    window_end = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_model[s] = new;
+      slice_model[s].fill_disturb_cycle = -1;
+      slice_model[s].ready_low_cycle = -1;
+      res_ready_percent[s] = 100;
+      stall_until[s] = 0;
+    end
+    for (int ray = 0; ray < SLICES * SLOTS; ray++) begin
+      recent_count[ray] = 0;
+    end
+    flush_for_reset();
+    resets_done = 0;
+    after_first_reset = 1'b0;
+    in_reset = 1'b0;
+    awaiting_ready = 1'b0;
+    awaiting_first_accept = 1'b0;
+    first_ready_worst = 0;
+    previous_mreq_valid = 1'b0;
+    previous_res_valid = '0;
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    mreq_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_is_stray = 1'b0;
+    fill_data = '0;
+    res_ready = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    $display("RUN test %s seed %0d", test_name, seed);
+
+    wait_cycles(6);
+    release_reset();
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "backpressure": test_backpressure();
+      "order": test_order();
+      "config": test_config();
+      "reset": test_reset();
+      "latency": test_latency();
+      "wrap": test_wrap();
+      "corner": test_corner();
+      "random": test_random();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    wait_cycles(64);
+    if (!unit_quiet()) begin
+      report_error("the unit did not stay quiet after the last result");
+    end
+    if (first_ready_worst > 0) begin
+      $display("NOTE in_ready rose at edge F+%0d after a reset, at the latest", first_ready_worst);
+    end
+    finish_run();
+  end
+
+endmodule
