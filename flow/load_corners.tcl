@@ -1,0 +1,65 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] $design.tcl]
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one. The memories have a typical view only,
+# which stands in both corners under the SDC's doubled derate.
+define_corners ss ff
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+
+# ESTIMATES
+# The platform prices clock wires at 51 ohm/um. The tree's upper wires run on M5, at 19 ohm/um.
+set clock_wire_layer M5
+
+proc set_slice_rc {} {
+  global platform clock_wire_layer signal_layers clock_layers
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# FIGURES
+# One line a figure, as the run table wants them. Latency runs from the clk port to the register clock pins.
+proc write_stage_figures {stage} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set reports $build/reports
+  file mkdir $reports
+  set figures [open $reports/${stage}_figures.txt w]
+  puts $figures [format "cells %d" $cells]
+  puts $figures [format "cell_area_um2 %.1f" $cell_area]
+  foreach corner {ss ff} {
+    puts $figures [format "setup_wns_%s_ps %.1f" $corner [sta::worst_slack -max -scene $corner]]
+    puts $figures [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+    puts $figures [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -scene $corner]]
+    puts $figures [format "hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $figures
+  report_clock_latency -digits 1 > $reports/${stage}_latency.rpt
+  foreach corner {ss ff} {
+    report_clock_latency -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
+    report_clock_skew -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
+  }
+  report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}

@@ -1,0 +1,58 @@
+# FLOORPLAN
+set place_utilization 0.45        ;# cells, taps and macros over the core after the scan swap
+set core_margin {1.08 1.08 1.08 1.08}
+
+# The unit's outline sets the slice's shape. The slices stand in two rows of unit_columns, with the
+# unit's strips and channels beside and between them, and the unit is about unit_aspect to 1. In um,
+# beside the rows: margin 1.08, west strip 32.4, halo 1.08, two channels of 8.64, halo 1.08, east
+# strip 10.8, margin 1.08; between them: the central channel 19.44 and two margins of 1.08.
+set unit_columns 3                ;# six slices
+set unit_aspect 2.0
+set unit_side_width [expr {1.08 + 32.4 + 1.08 + 2 * 8.64 + 1.08 + 10.8 + 1.08}]
+set unit_side_height [expr {19.44 + 2 * 1.08}]
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 20
+set macro_halo 2.0
+set macro_pin_keepout 2.0         ;# soft blockage beyond the halo on the pin side of each macro
+set short_row_width 3.0           ;# row pieces under this width get a placement blockage
+set cache_master fakeram_256x128
+set ray_table_master fakeregfile_64x64
+
+# PINS
+set pin_layer M5
+set pin_length 0.288
+set pin_corner_space 4.0
+set pin_group_gap 1.0
+# Bus order along the interface edge, west to east. The clock sits between the two halves.
+set pin_order_west {scan_en scan_in scan_out rst_n slice_id disp_valid disp_data disp_credit slice_idle}
+set pin_order_east {fill_valid fill_data miss_valid miss_ready miss_index res_valid res_ready res_data}
+
+# ROUTING LAYERS
+set signal_layers M2-M5
+set clock_layers M2-M5
+
+# POWER
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.0
+
+# SCAN
+set scan_twin_from {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_twin_to {SDFHx\1_ASAP7_75t_\2}
+set scan_flop_pattern SDFH*
+set scan_chains 4
+set scan_band 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# PLACEMENT
+set place_density 0.55
+set place_seed 1
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10               ;# ps kept for the clock tree's skew, which placement does not see

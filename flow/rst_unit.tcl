@@ -1,0 +1,93 @@
+# FLOORPLAN
+set slice_master rst_slice
+set core_margin 1.08
+set west_strip_width 32.4          ;# ingress, setup, scoreboard, dispatcher, miss merge
+set east_strip_width 10.8          ;# the eight result egress buffers
+set slice_gap 8.64                 ;# plain channel between two slices of a row
+set slice_gap_limit 12.0           ;# the specification's widest plain channel
+set central_channel 19.44          ;# between the rows' interface edges
+set slice_halo 1.08
+set slice_pin_keepout 2.16         ;# rows along each interface edge left to repair, for access to the slice pins
+set place_grid_x 0.432             ;# common step of the sites and the M5 tracks
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 20
+set tie_high_master TIEHIx1_ASAP7_75t_*
+set tie_low_master TIELOx1_ASAP7_75t_*
+
+# M7 RESERVATION
+# The chip reserves a third of the M7 tracks over the unit: 16 tracks in every 48, left to right.
+set reserved_layer M7
+set reserved_period_tracks 48
+set reserved_tracks 16
+set reserved_first_track 32
+
+# PINS
+set west_pin_layer M4
+set north_pin_layer M5
+set east_pin_layer M4
+set pin_corner_space 2.16
+set pin_min_distance 2             ;# tracks
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER
+set rail_width 0.018
+set strip_strap_layer M5
+set strip_strap_width 0.12
+set strip_strap_spacing 0.072
+set strip_strap_pitch 5.4
+set strip_strap_offset 1.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_offset 2.7
+set m7_strap_width 0.544
+set m7_strap_spacing 0.32
+set m7_strap_period 8               ;# reservation periods from one M7 pair to the next
+set m8_strap_width 1.6
+set m8_strap_spacing 1.6
+set m8_strap_pitch 21.6
+set m8_strap_offset 5.4
+set m9_strap_width 1.6
+set m9_strap_spacing 1.6
+set m9_strap_pitch 24.576
+set m9_strap_offset 4.0
+set m6_m7_cut_pitch 0.078          ;# V6 cuts of pdngen's default arrays stand too close
+set m8_m9_cut_pitch 0.114          ;# so do V8 cuts
+set m8_resistance 8.4e-3           ;# the kit's estimates leave M8 and M9 without resistance
+set m9_resistance 8.9e-3
+
+# SCAN
+set scan_twin_from {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_twin_to {SDFHx\1_ASAP7_75t_\2}
+set scan_flop_pattern SDFH*
+set scan_chains 4
+set scan_column 10.8
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# PLACEMENT
+set place_sdc_mode flow
+set place_density 0.60
+set place_seed 1
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+
+# Cells that talk to the slices are held beside them during global placement. Each entry is a pattern
+# on the flat instance name, whose first capture is the slice number, and the area: the east strip
+# opposite that slice's result pins, the half of the central channel in front of that slice, or, for
+# the buses shared by all slices, the head of the central channel in the west strip.
+set place_guides {
+  {{^u_dispatcher\.disp_(data|valid)} head}
+  {{^u_fill_broadcast\.broadcast_(data|valid)} head}
+  {{^u_egress\.result\[([0-9]+)\]\.} east}
+  {{^u_miss_merge\.capture\[([0-9]+)\]\.} channel}
+  {{^u_dispatcher\.credit_return\[([0-9]+)\]} channel}
+  {{^u_dispatcher\.idle_seen\[([0-9]+)\]} channel}
+}
+set guide_region_type INCLUSIVE

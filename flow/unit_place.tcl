@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $build/scan_swap.odb
+set ::env(SDC_MODE) $place_sdc_mode
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+# Estimates follow the kit's extraction rules by layer, since the top's long wires run on M6 and M7
+# at a third of the resistance that the kit's average wire values give.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PLACEMENT GUIDES
+# The cells that talk to the slices are held beside them. Other cells may share the regions, which
+# are made here, after the scan swap, which replaces every flop.
+set core [$block getCoreArea]
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    dict set slices [[odb::dbIntProperty_find $inst slice_number] getValue] $inst
+  }
+}
+set columns [expr {([dict size $slices] + 1) / 2}]
+set result_band [expr {[$core dy] / [dict size $slices]}]
+set west_ux [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst getBBox] xMin}]]
+set east_lx [tcl::mathfunc::max {*}[lmap inst [dict values $slices] {[$inst getBBox] xMax}]]
+set channel_ly [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst getBBox] yMax}]]
+set channel_uy [tcl::mathfunc::max {*}[lmap inst [dict values $slices] {[$inst getBBox] yMin}]]
+set halo [expr {round($slice_halo * $dbu)}]
+
+foreach guide $place_guides {
+  lassign $guide pattern area
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> number]} {
+      dict lappend members [expr {$area eq "head" ? "all" : $number}] $inst
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "place: no instance matches the placement guide $pattern"
+  }
+  dict for {number insts} $members {
+    switch $area {
+      head {
+        set region_box [list [$core xMin] $channel_ly [expr {$west_ux - $halo}] $channel_uy]
+      }
+      east {
+        set ly [expr {[$core yMin] + round($number * $result_band)}]
+        set region_box [list [expr {$east_lx + $halo}] $ly [$core xMax] [expr {$ly + round($result_band)}]]
+      }
+      channel {
+        set box [[dict get $slices $number] getBBox]
+        set middle [expr {($channel_ly + $channel_uy) / 2}]
+        if {$number < $columns} {
+          set region_box [list [$box xMin] [expr {$channel_ly + $halo}] [$box xMax] $middle]
+        } else {
+          set region_box [list [$box xMin] $middle [$box xMax] [expr {$channel_uy - $halo}]]
+        }
+      }
+      default {
+        error "place: unknown guide area $area"
+      }
+    }
+    set name "guide_${area}_$number"
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      set region [odb::dbRegion_create $block $name]
+      $region setRegionType $guide_region_type
+      odb::dbBox_create $region {*}$region_box
+      set group [odb::dbGroup_create $region $name]
+    }
+    foreach inst $insts {
+      $group addInst $inst
+    }
+    puts [format "place: %d cells of %s in %s {%.2f %.2f %.2f %.2f}" [llength $insts] $pattern $name \
+      {*}[lmap value $region_box {expr {double($value) / $dbu}}]]
+  }
+}
+
+# GLOBAL PLACEMENT
+# The regions guide global placement only. They go before repair, whose buffers would join no region.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] unit_scan_stitch.tcl]
+
+# REPAIR
+# Timing repair runs here already, because the long wires between the slices and the strips are
+# placed for good at this stage.
+buffer_ports
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# AREAS
+# Utilization of each area of the floorplan: cell area over the area of the rows in it, taps included.
+proc area_name {box} {
+  global west_ux east_lx channel_ly channel_uy
+  set x [$box xCenter]
+  set y [$box yCenter]
+  if {$x < $west_ux} {
+    return west_strip
+  }
+  if {$x > $east_lx} {
+    return east_strip
+  }
+  if {$y > $channel_ly && $y < $channel_uy} {
+    return central_channel
+  }
+  return slice_channels
+}
+
+set row_area [dict create west_strip 0.0 east_strip 0.0 central_channel 0.0 slice_channels 0.0]
+set cell_area $row_area
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_area [area_name $box] [expr {[dict get $row_area [area_name $box]] + double([$box dx]) * [$box dy]}]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set cell_area [area_name $box] [expr {[dict get $cell_area [area_name $box]] + double([$box dx]) * [$box dy]}]
+  }
+}
+set report [open $build/place_areas.rpt w]
+dict for {name rows} $row_area {
+  set cells [dict get $cell_area $name]
+  set line [format "%-16s rows %9.1f um2  cells %9.1f um2  utilization %5.1f%%" $name \
+    [expr {$rows / $dbu / $dbu}] [expr {$cells / $dbu / $dbu}] [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
+  puts $report $line
+  puts "place: $line"
+}
+close $report
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $build/place_hold.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# RESULTS
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog -remove_cells [list $tap_cell] $build/place.v
