@@ -117,6 +117,7 @@ bench-four-state:
 	tests/run_bench.sh simulator
 
 # LEVELS AND CHECKS
+include model/protocol/model.mk
 include mk/unit.mk
 include mk/signoff.mk
 include mk/ci.mk
