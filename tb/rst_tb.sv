@@ -25,6 +25,10 @@ module rst_tb;
   localparam int STUCK_CYCLES = 1500;
   localparam int ERROR_LIMIT = 20;
   localparam int WINDOW_SPAN = 240;
+  // Leaf tests without a slice take their indices from here, which no other traffic uses.
+  localparam logic [31:0] NAMELESS_WINDOW = 32'h0400_0000;
+  localparam int NAMELESS_SPAN = 4096;
+  localparam int SLICE_FIELDS = 1 << SLICE_ID_WIDTH;
 
   // RANDOM STREAMS
   class random_stream;
@@ -236,6 +240,7 @@ module rst_tb;
   int setups_accepted;
   int configs_accepted;
   int reserved_accepted;
+  int nameless_accepted [3];
   int requests_total;
   int fills_total;
   int strays_sent;
@@ -291,6 +296,8 @@ module rst_tb;
     $display("SUMMARY test %s seed %0d: cycles %0d, leaves %0d accepted %0d retired, results %0d, setups %0d, configs %0d, reserved %0d",
              test_name, seed, cycle, leaves_accepted, leaves_retired, results_total, setups_accepted, configs_accepted,
              reserved_accepted);
+    $display("SUMMARY discarded for their slice field: setups %0d, instance entries %0d, leaf tests %0d",
+             nameless_accepted[PACKET_SETUP], nameless_accepted[PACKET_INSTANCE], nameless_accepted[PACKET_LEAF]);
     $display("SUMMARY memory: requests %0d, fills %0d, most outstanding %0d, stray fills %0d sent %0d skipped, discarded packets %0d, resets %0d",
              requests_total, fills_total, max_outstanding, strays_sent, strays_skipped, packets_discarded, resets_done);
     $display("SUMMARY checks: hit latency on %0d leaves (%0d voided), setup latency on %0d (worst %0d), late vertices with a fill %0d, leaf number steps %0d",
@@ -308,6 +315,25 @@ module rst_tb;
       $display("BENCH FAIL: %0d errors", errors);
     end
     $finish(0);
+  endfunction
+
+  // INDEX GUARDS
+  // Arrays of the reference are indexed only through these, so a slice or ray out of range fails the run.
+  function automatic bit slice_valid(int slice, string where);
+    if (slice >= 0 && slice < SLICES) begin
+      return 1'b1;
+    end
+    report_error($sformatf("bench: %s names slice %0d, the unit has slices 0 to %0d", where, slice, SLICES - 1));
+    return 1'b0;
+  endfunction
+
+  function automatic bit ray_valid(int ray, string where);
+    if (ray >= 0 && ray < SLICES * SLOTS) begin
+      return 1'b1;
+    end
+    report_error($sformatf("bench: %s names ray %0d (slice field %0d), the unit has rays 0 to %0d", where, ray, ray / SLOTS,
+                           SLICES * SLOTS - 1));
+    return 1'b0;
   endfunction
 
   // VALUE GENERATION
@@ -485,6 +511,11 @@ module rst_tb;
     return packet;
   endfunction
 
+  // A setup, instance entry or leaf test whose slice field is SLICES or more is discarded at the ingress.
+  function automatic bit nameless(logic [IN_WIDTH-1:0] packet);
+    return packet[255:253] <= PACKET_LEAF && int'(packet[200:192]) / SLOTS >= SLICES;
+  endfunction
+
   function automatic logic [IN_WIDTH-1:0] reserved_packet();
     logic [IN_WIDTH-1:0] packet;
     packet = garbage();
@@ -500,8 +531,18 @@ module rst_tb;
     ray = int'(packet[200:192]);
     packets_accepted = packets_accepted + 1;
     progress_cycle = cycle;
-    if (kind <= PACKET_LEAF && ray_queued[ray] > 0) begin
-      ray_queued[ray] = ray_queued[ray] - 1;
+    if (nameless(packet)) begin
+      nameless_accepted[kind] = nameless_accepted[kind] + 1;
+      reserved_accepted = reserved_accepted + 1;
+      return;
+    end
+    if (kind <= PACKET_LEAF) begin
+      if (!ray_valid(ray, "accepted packet")) begin
+        return;
+      end
+      if (ray_queued[ray] > 0) begin
+        ray_queued[ray] = ray_queued[ray] - 1;
+      end
     end
     case (kind)
       PACKET_SETUP, PACKET_INSTANCE: begin
@@ -570,6 +611,9 @@ module rst_tb;
     int epoch;
     int busy_open;
     logic [31:0] index;
+    if (!ray_valid(ray, "leaf test") || !slice_valid(ray / SLOTS, "leaf test")) begin
+      return;
+    end
     leaf = new;
     leaf_serial = leaf_serial + 1;
     leaves_accepted = leaves_accepted + 1;
@@ -605,6 +649,9 @@ module rst_tb;
     end
     slice_ready = 1'b1;
     foreach (state.open[i]) begin
+      if (!ray_valid(state.open[i].ray, "open leaf test")) begin
+        continue;
+      end
       if (state.open[i].parkable && state.open[i].delivered_count == 0 && state.open[i].ray != ray &&
           cycle - ray_setup_cycle[state.open[i].ray] <= PARKED_FOR_SURE) begin
         continue;
@@ -722,6 +769,9 @@ module rst_tb;
 
   function automatic void bind_leaf(leaf_test leaf, int number);
     slice_state state;
+    if (!slice_valid(leaf.slice, "bound leaf test")) begin
+      return;
+    end
     state = slice_model[leaf.slice];
     leaf.bound = 1'b1;
     leaf.number = number;
@@ -744,6 +794,9 @@ module rst_tb;
 
   function automatic void retire_leaf(leaf_test leaf);
     slice_state state;
+    if (!slice_valid(leaf.slice, "retired leaf test") || !ray_valid(leaf.ray, "retired leaf test")) begin
+      return;
+    end
     state = slice_model[leaf.slice];
     foreach (state.open[i]) begin
       if (state.open[i] == leaf) begin
@@ -776,6 +829,9 @@ module rst_tb;
     int latency;
     bit last;
     logic [31:0] index;
+    if (!slice_valid(slice, "result port")) begin
+      return;
+    end
     state = slice_model[slice];
     slot = int'(data[RESULT_TRIANGLE_LSB-1:RESULT_SLOT_LSB]);
     triangle = int'(data[RESULT_CORNER_LSB-1:RESULT_TRIANGLE_LSB]);
@@ -932,6 +988,9 @@ module rst_tb;
     index = data[31:0];
     last_touch[index] = cycle;
     requests_total = requests_total + 1;
+    if (index - NAMELESS_WINDOW < 32'(NAMELESS_SPAN)) begin
+      report_error($sformatf("request for index %h, which only leaf tests without a slice name", index));
+    end
     progress_cycle = cycle;
     if (in_flight.exists(index) && in_flight[index] > 0) begin
       report_error($sformatf("request for index %h while an earlier request for it has not been filled", index));
@@ -1299,13 +1358,14 @@ module rst_tb;
 
   // Tests name rays by slice and a small number; the slots are spread over all 64.
   function automatic int make_ray(int slice, int number);
+    void'(slice_valid(slice, "make_ray"));
     return slice * SLOTS + (number * 37 + slice * 13) % SLOTS;
   endfunction
 
   task automatic issue(logic [IN_WIDTH-1:0] packet);
     int ray;
     ray = int'(packet[200:192]);
-    if (packet[255:253] <= PACKET_LEAF) begin
+    if (packet[255:253] <= PACKET_LEAF && !nameless(packet) && ray_valid(ray, "issued packet")) begin
       ray_queued[ray] = ray_queued[ray] + 1;
     end
     ingress_queue.push_back(packet);
@@ -1323,6 +1383,9 @@ module rst_tb;
   endtask
 
   function automatic bit recently_used(int ray, logic [31:0] first);
+    if (!ray_valid(ray, "recently_used")) begin
+      return 1'b0;
+    end
     for (int i = 0; i < 16 && i < recent_count[ray]; i++) begin
       if (recent_first[ray][i] == first) begin
         return 1'b1;
@@ -1332,6 +1395,9 @@ module rst_tb;
   endfunction
 
   task automatic issue_leaf(int ray, logic [31:0] first, int count, int depth = 0);
+    if (!ray_valid(ray, "issue_leaf")) begin
+      return;
+    end
     recent_first[ray][recent_count[ray] % 16] = first;
     recent_count[ray] = recent_count[ray] + 1;
     if (depth > 0) begin
@@ -1366,6 +1432,9 @@ module rst_tb;
   endtask
 
   task automatic wait_ray_idle(int ray);
+    if (!ray_valid(ray, "wait_ray_idle")) begin
+      return;
+    end
     while (ray_open[ray] > 0 || ray_queued[ray] > 0) begin
       @(negedge clk);
     end
@@ -1409,6 +1478,47 @@ module rst_tb;
   task automatic release_reset();
     rst_n = 1'b1;
     @(negedge clk);
+  endtask
+
+  // PACKETS WITHOUT A SLICE
+  // A setup, instance entry or leaf test on a real slot, with a slice field from SLICES to 7.
+  function automatic logic [IN_WIDTH-1:0] nameless_packet(int kind, int field, int slot);
+    int ray;
+    ray = field * SLOTS + slot;
+    if (kind == PACKET_LEAF) begin
+      return leaf_packet(ray, NAMELESS_WINDOW + 32'(stim.below(NAMELESS_SPAN - 24)), stim.range(1, 8));
+    end
+    return setup_packet(ray, kind == PACKET_INSTANCE, random_origin(), random_direction());
+  endfunction
+
+  function automatic int nameless_field();
+    return stim.range(SLICES, SLICE_FIELDS - 1);
+  endfunction
+
+  // Setups of one slot in every slice, then packets of that slot without a slice, then a leaf test of the slot in every
+  // slice. A discarded setup written into any slice shows in the values, a discarded leaf test on the memory and result
+  // ports, and a credit spent on either stops the next configuration.
+  task automatic probe_nameless(int probe, int depth);
+    int slot;
+    int ray;
+    int field;
+    slot = stim.below(SLOTS);
+    field = SLICES + probe % (SLICE_FIELDS - SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      ray = s * SLOTS + slot;
+      wait_ray_idle(ray);
+      issue_paced(setup_packet(ray, 1'b0, random_origin(), random_direction()), depth);
+    end
+    issue_paced(nameless_packet(PACKET_SETUP, field, slot), depth);
+    issue_paced(nameless_packet(PACKET_LEAF, field, slot), depth);
+    issue_paced(nameless_packet(PACKET_INSTANCE, SLICE_FIELDS - 1 - probe % (SLICE_FIELDS - SLICES), slot), depth);
+    for (int s = 0; s < SLICES; s++) begin
+      ray = s * SLOTS + slot;
+      issue_leaf(ray, fresh_first(ray, 32'h0010_0000, 384), stim.range(1, 8), depth);
+      if (stim.chance(50)) begin
+        issue_paced(nameless_packet(stim.below(3), nameless_field(), slot), depth);
+      end
+    end
   endtask
 
   // TESTS
@@ -1706,7 +1816,7 @@ module rst_tb;
         end
         default: begin
           issue(config_packet(32'h0000_0200, 1'b1, 1'b0));
-          issue_leaf(make_ray(7, 2), reset_pending.size() > 0 ? reset_pending[0] : 32'h0009_0000, 8);
+          issue_leaf(make_ray(SLICES - 1, 2), reset_pending.size() > 0 ? reset_pending[0] : 32'h0009_0000, 8);
         end
       endcase
       release_reset();
@@ -1759,8 +1869,12 @@ module rst_tb;
       end
       case (iteration % 5)
         0: begin
+          // a packet without a slice just ahead is discarded, so it neither delays nor parks the leaf test
           if (iteration % 2 == 0) begin
             issue_setup(ray, 1'b0);
+          end
+          else if (SLICES < SLICE_FIELDS) begin
+            issue(nameless_packet(iteration % 3, nameless_field(), ray % SLOTS));
           end
           issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
         end
@@ -1817,7 +1931,7 @@ module rst_tb;
     setup_rays(4);
     warm_window(window, 4);
     for (int round = 0; round < 2; round++) begin
-      slice = round == 0 ? 0 : 5;
+      slice = round == 0 ? 0 : SLICES - 1;
       slow_index = window + 32'(WINDOW_SPAN + 4) + 32'h0001_0000 * 32'(round + 1);
       slow_delay[slow_index] = 600;
       issue_leaf(make_ray(slice, 0), slow_index, 1);
@@ -1865,6 +1979,7 @@ module rst_tb;
     int ray;
     int pick;
     int base_writes;
+    int probes;
     for (int s = 0; s < SLICES; s++) begin
       res_ready_percent[s] = stim.range(20, 100);
     end
@@ -1875,9 +1990,20 @@ module rst_tb;
     stall_percent = stim.range(0, 6);
     fill_percent = stim.range(40, 100);
     base_writes = 0;
+    probes = 0;
+    if (SLICES == SLICE_FIELDS) begin
+      $display("NOTE random: every slice field names a slice, so no packet is sent without one");
+    end
     for (int i = 0; i < 400; i++) begin
       pick = stim.below(100);
       ray = make_ray(stim.below(SLICES), stim.below(12));
+      if (!ray_valid(ray, "random traffic")) begin
+        break;
+      end
+      if (i % 64 == 32 && SLICES < SLICE_FIELDS) begin
+        probe_nameless(probes, 6);
+        probes = probes + 1;
+      end
       if (pick < 14) begin
         issue_paced(setup_packet(ray, pick < 5, random_origin(), random_direction()), 6);
       end
@@ -1897,6 +2023,9 @@ module rst_tb;
       else if (pick < 20) begin
         stray_queue.push_back(32'h0010_0000 + 32'(stim.below(408)));
       end
+      else if (pick < 25 && SLICES < SLICE_FIELDS) begin
+        issue_paced(nameless_packet(stim.below(3), nameless_field(), ray % SLOTS), 6);
+      end
       else begin
         // a ray without data since reset keeps one leaf test open, so its results are told apart by tags alone
         if (!ray_known[ray]) begin
@@ -1913,7 +2042,25 @@ module rst_tb;
         end
       end
     end
+
+    // a configuration behind the last packets without a slice, then real traffic in every slice
+    if (SLICES < SLICE_FIELDS) begin
+      probe_nameless(probes, 6);
+      probes = probes + 1;
+      issue_paced(config_packet(32'd0, 1'b0, 1'b0), 6);
+      for (int s = 0; s < SLICES; s++) begin
+        ray = make_ray(s, 0);
+        issue_paced(setup_packet(ray, 1'b1, random_origin(), random_direction()), 6);
+        issue_leaf(ray, fresh_first(ray, 32'h0010_0000, 384), 8, 6);
+      end
+    end
     wait_quiet();
+    for (int kind = 0; kind <= PACKET_LEAF; kind++) begin
+      if (nameless_accepted[kind] < probes) begin
+        report_error($sformatf("bench: %0d packets of kind %0d without a slice were accepted, %0d probes sent at least one each",
+                               nameless_accepted[kind], kind, probes));
+      end
+    end
   endtask
 
   // MAIN
@@ -1948,6 +2095,9 @@ module rst_tb;
     setups_accepted = 0;
     configs_accepted = 0;
     reserved_accepted = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      nameless_accepted[kind] = 0;
+    end
     requests_total = 0;
     fills_total = 0;
     strays_sent = 0;

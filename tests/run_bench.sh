@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Usage: tests/run_bench.sh [verilator|simulator] [run ...], where a run is picked by part of its name (test=reset).
 # The four-state simulator's command comes from SIMULATOR, in the environment or in tools/tools.mk.
+# BENCH_WORK moves the build and log folder away from build/bench.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/bench
+work=${BENCH_WORK:-$root/build/bench}
 mode=${1:-verilator}
 shift || true
 cd "$root"
