@@ -3,7 +3,7 @@ Interface of the shear transform unit
 
 The unit ``rst_unit`` takes ray setups and leaf tests from the traversal unit and streams every vertex of a leaf, translated
 and sheared into the ray's own space, to the triangle edge-test lanes. It is built from ``SLICES`` copies of ``rst_slice``
-(8 in this release) and the top logic. Each ray belongs to one slice, and that slice produces every vertex for the ray.
+(7 in this release) and the top logic. Each ray belongs to one slice, and that slice produces every vertex for the ray.
 
 This document gives what can be seen at the pins, fully enough to write a testbench and a reference model from it.
 Cycle counts are in cycles of ``clk``. An edge is a rising edge of ``clk``, and edges are numbered where the ports are
@@ -55,7 +55,8 @@ Kind  Packet           Fields
 ====  ===============  =================================================================================
 
 All values are IEEE 754 binary32 unless stated. The ray id is 9 bits. Bits ``[8:6]`` select the slice and bits ``[5:0]``
-the ray's slot in that slice.
+the ray's slot in that slice. A setup, instance entry or leaf test whose slice field is ``SLICES`` or more names no slice,
+and is accepted and discarded like a reserved kind.
 
 A ray setup and an instance entry have the same effect. Both replace the ray's data in its slice. Traversal sends an
 instance entry when it enters an instance, with the ray already transformed into the instance's space.
@@ -156,8 +157,10 @@ Field                           Description
 The vertex is stored at byte address ``16 * (base + index)``. Memory answers each request with one fill of that index,
 after any delay and in any order. The unit keeps a table of 16 outstanding indices. A miss whose index is already in the
 table sends no second request, and a fill whose index is not in the table is dropped. A table entry is freed when its fill
-is passed to the slices, so a later miss of the same index makes a new request. The same index can therefore be requested
-again while its first fill is on its way back, and memory then sends two fills. The unit accepts both.
+leaves the last of the two broadcast stages, so a miss of the same index that reaches the table after that makes a new
+request. A request that a slice had already offered before the fill reached it, or that reaches the table in the cycles
+around the fill, can therefore be sent again, and memory then sends two fills. The unit accepts both, and the second fill
+is written nowhere unless a vertex waits for it.
 
 A fill is passed to every slice. A slice stores it for every vertex waiting on that index and writes it into its cache.
 A fill that no slice waits for is not written into any cache.
@@ -167,8 +170,9 @@ Configuration
 
 A configuration packet is a barrier. It waits at the ingress decode until every packet ahead of it has been fully
 processed: no setup in flight, no packet parked, every slice idle (input queue, sequencer, lookup, miss queue, transform
-and result buffer empty), every dispatch credit returned and no miss outstanding at the top. Results already in the top's
-result buffers may still be waiting for ``res_ready``. The configuration then takes effect in one cycle.
+and result buffer empty), every dispatch credit returned, no miss outstanding at the top, no fill in the broadcast stages and three cycles since
+the last one left them, so that no fill of the old base can still reach a slice. Results already in the top's result
+buffers may still be waiting for ``res_ready``. The configuration then takes effect in one cycle.
 
 - With write base set, the vertex-buffer base is replaced. Every request made after it carries the new base.
 - With invalidate set, every slice clears all the valid bits of its cache.
@@ -206,7 +210,7 @@ Setup latency. A leaf test that directly follows its ray's setup, with all of it
 sampled on the result port no later than 32 edges after the edge that accepted the setup.
 
 Throughput. Each slice issues one vertex per cycle, with no gap between leaf tests, and its result port delivers one vertex
-per cycle while ``res_ready`` is high. The dispatcher sends one packet per cycle, so eight slices stay busy on leaf tests of
+per cycle while ``res_ready`` is high. The dispatcher sends one packet per cycle, so every slice stays busy on leaf tests of
 three or more triangles.
 
 Reset
@@ -330,12 +334,14 @@ Misses of one index in several slices                 One request while the firs
 A fill and a lookup in the same cycle                 The fill write takes the cache port, and the lookup is one
                                                       cycle later
 A lookup of an index whose fill is being written      The lookup misses and makes a new request, which memory answers
-                                                      again
+                                                      again. The second fill may land in the other way, and way 0
+                                                      then wins the double hit
 A ray write and leaf tests of that slot               In the order they reached the ingress. Vertices already looked
                                                       up carry the old ray data with them, including those waiting
                                                       for a fill, so a ray write never waits for memory
 A configuration and queued leaf tests                 The configuration waits until they are finished
 A ray-table read and write of one address             Never at one edge, see Memories
-Merged misses and the fill of the first               A request made after the fill left the top is sent again
+Merged misses and the fill of the first               A request that reaches the table after the fill left the
+                                                      broadcast is sent again
 Reserved packet kinds                                 Accepted and discarded
 ====================================================  ================================================================

@@ -27,6 +27,7 @@ module rst_dispatcher
   output logic                                 release_take,
   output logic [SLICES-1:0]                    credit_available,
   input  logic                                 miss_empty,
+  input  logic                                 fill_busy,
   output logic [INDEX_WIDTH-1:0]               base,
   input  logic [SLICES-1:0]                    disp_credit,
   input  logic [SLICES-1:0]                    slice_idle,
@@ -47,16 +48,20 @@ module rst_dispatcher
   logic                    is_leaf;
   logic                    is_config;
   logic                    is_reserved;
+  logic                    has_slice;
   logic                    head_in_flight;
   logic                    head_busy;
 
   assign kind = head_packet[KIND_LSB +: 3];
   assign head_ray = head_packet[IN_RAY_ID_LSB +: RAY_ID_WIDTH];
   assign head_leaf = head_packet[LEAF_WIDTH-1:0];
-  assign is_setup = (kind == PACKET_SETUP) | (kind == PACKET_INSTANCE);
-  assign is_leaf = kind == PACKET_LEAF;
+  assign has_slice = {1'b0, head_ray[SLOT_WIDTH +: SLICE_ID_WIDTH]} < (SLICE_ID_WIDTH + 1)'(SLICES);
+  assign is_setup = ((kind == PACKET_SETUP) | (kind == PACKET_INSTANCE)) & has_slice;
+  assign is_leaf = (kind == PACKET_LEAF) & has_slice;
   assign is_config = kind == PACKET_CONFIG;
-  assign is_reserved = kind[2];
+
+  // A ray id that names no slice is discarded like a reserved kind.
+  assign is_reserved = kind[2] | (~is_config & ~has_slice);
 
   rst_scoreboard #(
     .STAGES (STAGES)
@@ -193,10 +198,11 @@ module rst_dispatcher
 
   assign settled = settle_count == 2'(IDLE_SETTLE);
 
+  // A fill restarts the count too, whose three edges cover a slice's fill registers and cache write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
-    end else if (disp_valid) begin
+    end else if (disp_valid | fill_busy) begin
       settle_count <= '0;
     end else if (!settled) begin
       settle_count <= settle_count + 2'd1;
@@ -204,7 +210,7 @@ module rst_dispatcher
   end
 
   assign barrier_clear = ~|stage_valid & parking_empty & ~disp_valid & (&credits_full) &
-                         (&idle_seen) & settled & miss_empty;
+                         (&idle_seen) & settled & miss_empty & ~fill_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,7 +15,8 @@ module rst_miss_merge
   output logic [MREQ_WIDTH-1:0]               mreq_data,
   input  logic                                lookup_valid,
   input  logic [INDEX_WIDTH-1:0]              lookup_index,
-  output logic                                lookup_hit,
+  output logic [ENTRIES-1:0]                  lookup_entry,
+  input  logic [ENTRIES-1:0]                  free_entry,
   output logic                                empty
 );
 
@@ -112,13 +113,15 @@ module rst_miss_merge
   assign allocate = merge_valid & ~merged & ~table_full & request_ready;
   assign merge_load = ~merge_valid | merged | allocate;
 
-  assign lookup_hit = lookup_valid & (|lookup_match);
+  assign lookup_entry = lookup_valid ? lookup_match : '0;
 
+  // An entry is held until its fill has left the broadcast, so that a request for its
+  // index that arrives meanwhile is merged and not sent to memory again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= '0;
     end else begin
-      table_valid <= (table_valid & ~(lookup_valid ? lookup_match : '0)) |
+      table_valid <= (table_valid & ~free_entry) |
                      (allocate ? free_slot : '0);
     end
   end

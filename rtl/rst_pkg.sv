@@ -2,7 +2,7 @@
 package rst_pkg;
 
   // SIZES
-  localparam int SLICES = 8;
+  localparam int SLICES = 7;
   localparam int SLOTS = 64;
   localparam int SLOT_WIDTH = 6;
   localparam int SLICE_ID_WIDTH = 3;

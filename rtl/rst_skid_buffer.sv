@@ -38,12 +38,13 @@ module rst_skid_buffer #(
   end
 
   // DATA
-  // The spare entry only fills while the output entry is held.
+  // The data registers load from registered state and out_ready alone, never from
+  // in_valid, which arrives late over a long wire; an empty entry holds don't-care data.
   always_ff @(posedge clk) begin
-    if (head_free & (spare_valid | in_valid)) begin
+    if (head_free) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (~head_free & push) begin
+    if (~head_free & ~spare_valid) begin
       spare_data <= in_data;
     end
   end

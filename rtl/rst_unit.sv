@@ -118,6 +118,7 @@ module rst_unit
 
   // DISPATCHER
   logic                   miss_empty;
+  logic                   fill_busy;
   logic [INDEX_WIDTH-1:0] base;
   logic [SLICES-1:0]      disp_credit;
   logic [SLICES-1:0]      slice_idle;
@@ -150,6 +151,7 @@ module rst_unit
     .release_take     (release_take),
     .credit_available (credit_available),
     .miss_empty       (miss_empty),
+    .fill_busy        (fill_busy),
     .base             (base),
     .disp_credit      (disp_credit),
     .slice_idle       (slice_idle),
@@ -163,7 +165,8 @@ module rst_unit
   logic [SLICES-1:0][INDEX_WIDTH-1:0] miss_index;
   logic                               lookup_valid;
   logic [INDEX_WIDTH-1:0]             lookup_index;
-  logic                               lookup_hit;
+  logic [MERGE_TABLE_DEPTH-1:0]       lookup_entry;
+  logic [MERGE_TABLE_DEPTH-1:0]       broadcast_entry;
 
   rst_miss_merge u_miss_merge (
     .clk          (clk),
@@ -177,7 +180,8 @@ module rst_unit
     .mreq_data    (mreq_data),
     .lookup_valid (lookup_valid),
     .lookup_index (lookup_index),
-    .lookup_hit   (lookup_hit),
+    .lookup_entry (lookup_entry),
+    .free_entry   (broadcast_entry),
     .empty        (miss_empty)
   );
 
@@ -192,9 +196,11 @@ module rst_unit
     .fill_data       (fill_data),
     .lookup_valid    (lookup_valid),
     .lookup_index    (lookup_index),
-    .lookup_hit      (lookup_hit),
+    .lookup_entry    (lookup_entry),
     .broadcast_valid (broadcast_valid),
-    .broadcast_data  (broadcast_data)
+    .broadcast_data  (broadcast_data),
+    .broadcast_entry (broadcast_entry),
+    .busy            (fill_busy)
   );
 
   // RESULT EGRESS

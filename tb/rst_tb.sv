@@ -1581,7 +1581,7 @@ module rst_tb;
     for (int pass = 0; pass < 2; pass++) begin
       for (int j = 0; j < 8; j++) begin
         for (int s = 0; s < SLICES; s += 2) begin
-          issue_leaf(make_ray(s + pass, j % 6), 32'h0000_8000 + 32'(256 * j) + 32'(s), stim.range(1, 8));
+          issue_leaf(make_ray((s + pass) % SLICES, j % 6), 32'h0000_8000 + 32'(256 * j) + 32'(s), stim.range(1, 8));
         end
       end
     end

@@ -2,8 +2,10 @@
 # Each run generates a verifier with rumur, compiles it and runs it. A run
 # expected to pass must find no error. A run that sets a rule back to the
 # first plan must stop at the error given, which is its counterexample. The
-# runs named as_specified follow the rules of the interface document, with
-# the checks relaxed that those rules give up.
+# runs named as_specified follow the interface document's first rules, with
+# the checks relaxed that those rules give up; the run named as_built keeps
+# the merge entry until its fill has reached the slices, as the RTL does, and
+# messages_two_ways is the message model of the same rules.
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := $(MODEL_DIR)/../../build/model
@@ -32,6 +34,9 @@ model:
 	$(MODEL_RUN) pipeline_small $(MODEL_PIPELINE) "MERGE=1" pass || failed=1; \
 	$(MODEL_RUN) pipeline_as_specified $(MODEL_PIPELINE) \
 	  "MERGE=1 MISS_SEES_FILL=false MERGE_HELD_TO_SLICES=false PORT_DROPS_FILLED=false CHECK_ONE_WAY=false CHECK_ONE_REQUEST=false" \
+	  pass || failed=1; \
+	$(MODEL_RUN) pipeline_as_built $(MODEL_PIPELINE) \
+	  "MERGE=1 MISS_SEES_FILL=false PORT_DROPS_FILLED=false CHECK_ONE_WAY=false CHECK_ONE_REQUEST=false" \
 	  pass || failed=1; \
 	$(MODEL_RUN) pipeline_miss_after_fill $(MODEL_PIPELINE) "MISS_SEES_FILL=false" \
 	  "fill written while its index is valid in the other way" || failed=1; \
