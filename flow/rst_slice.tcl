@@ -2,11 +2,11 @@
 set place_utilization 0.45        ;# cells, taps and macros over the core after the scan swap
 set core_margin {1.08 1.08 1.08 1.08}
 
-# The unit's outline sets the slice's shape. The slices stand in two rows of unit_columns, with the
-# unit's strips and channels beside and between them, and the unit is about unit_aspect to 1. In um,
-# beside the rows: margin 1.08, west strip 32.4, halo 1.08, two channels of 8.64, halo 1.08, east
-# strip 10.8, margin 1.08; between them: the central channel 19.44 and two margins of 1.08.
-set unit_columns 3                ;# six slices
+# The unit's outline sets the slice's shape. The slices stand in two rows of unit_columns between the
+# unit's strips, and the unit is about unit_aspect to 1. Beside the rows lie the unit's margins, the
+# west and east strips, two halos and the channels between the slices of a row. Between the rows lie
+# the central channel and the unit's margins. The widths are the unit's settings, in um.
+set unit_columns 4                ;# SLICES = 7 or 8
 set unit_aspect 2.0
 set unit_side_width [expr {1.08 + 32.4 + 1.08 + 2 * 8.64 + 1.08 + 10.8 + 1.08}]
 set unit_side_height [expr {19.44 + 2 * 1.08}]

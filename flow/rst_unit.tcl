@@ -2,9 +2,10 @@
 set slice_master rst_slice
 set core_margin 1.08
 set west_strip_width 32.4          ;# ingress, setup, scoreboard, dispatcher, miss merge
-set east_strip_width 10.8          ;# the eight result egress buffers
+set east_strip_width 10.8          ;# the result egress buffers, one for each slice
 set slice_gap 8.64                 ;# plain channel between two slices of a row
 set slice_gap_limit 12.0           ;# the specification's widest plain channel
+set outline_aspect {1.8 2.2}       ;# the specification's rectangle of about 2:1
 set central_channel 19.44          ;# between the rows' interface edges
 set slice_halo 1.08
 set slice_pin_keepout 2.16         ;# rows along each interface edge left to repair, for access to the slice pins
@@ -76,17 +77,33 @@ set place_density 0.60
 set place_seed 1
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+set setup_margin 20
 
 # Cells that talk to the slices are held beside them during global placement. Each entry is a pattern
-# on the flat instance name, whose first capture is the slice number, and the area: the east strip
-# opposite that slice's result pins, the half of the central channel in front of that slice, or, for
-# the buses shared by all slices, the head of the central channel in the west strip.
+# on the flat instance name, whose first capture is the slice number, the area, and "cone" where the
+# logic in the fan-in of the matched registers goes along. The areas are:
+#   east     the east strip opposite that slice's result pins, and for a slice of a short north row also
+#            the empty place at that row's east end
+#   channel  the half of the central channel in front of that slice
+#   head     the head of the central channel in the west strip, for the buses shared by all slices
+#   middle   the middle of the central channel, halfway between the outermost slices
+#   merge    the band of the west strip just north of the head, sized to its cells at the placement density
+#   north    the band along the north edge of the west strip, sized the same way
+#   setup    the west strip south of the head
+# The miss capture buffers go beside the merge logic: the grant that empties them comes from there, and
+# from the channel it would cross the die and back in one cycle. The fill register sits under the fill
+# pins, whose input delay leaves it under 400 ps. The broadcast register after it has a whole cycle to
+# reach the middle, and from there the farthest slice is less than half as far as from the head. The ingress and
+# the setup pipeline, with their logic, keep to the west strip beside the ingress pins: left free, the
+# reciprocal spread into the empty eighth place and its own stages became wire-limited.
 set place_guides {
   {{^u_dispatcher\.disp_(data|valid)} head}
-  {{^u_fill_broadcast\.broadcast_(data|valid)} head}
+  {{^u_fill_broadcast\.(fill_held|lookup_valid)} north}
+  {{^u_fill_broadcast\.broadcast_(data|valid)} middle}
+  {{^u_ingress\.} setup cone}
+  {{^u_setup\.} setup cone}
   {{^u_egress\.result\[([0-9]+)\]\.} east}
-  {{^u_miss_merge\.capture\[([0-9]+)\]\.} channel}
+  {{^u_miss_merge\.capture\[([0-9]+)\]\.} merge}
   {{^u_dispatcher\.credit_return\[([0-9]+)\]} channel}
   {{^u_dispatcher\.idle_seen\[([0-9]+)\]} channel}
 }

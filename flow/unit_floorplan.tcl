@@ -111,6 +111,15 @@ puts [format "floorplan: die %.3f x %.3f um (%.2f:1), %d slices of %.3f x %.3f u
 puts [format "floorplan: west strip %.3f um, slice channels %.3f um, central channel %.3f um, east strip %.3f um" \
   [expr {$first_x - $slice_halo - $core_lx}] [expr {$step_x - $slice_width}] [expr {$channel_uy - $channel_ly}] \
   [expr {$core_ux - $last_ux - $slice_halo}]]
+
+# The slice takes its shape from the number of columns that it was built for, so a slice count that
+# changes the columns needs the slice built again.
+lassign $outline_aspect aspect_low aspect_high
+set aspect [expr {$die_ux / $die_uy}]
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  error [format "floorplan: %d slices in %d columns give an outline of %.2f:1, outside %.1f to %.1f; build the slice\
+    for %d columns" $slice_count $columns $aspect $aspect_low $aspect_high $columns]
+}
 if {$step_x - $slice_width > $slice_gap_limit} {
   error "floorplan: channels between slices of [expr {$step_x - $slice_width}] um, over $slice_gap_limit um"
 }
@@ -306,13 +315,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   place_pin -pin_name "$scan_out_port\[$chain\]" -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
 }
 
-set west_pins [concat [bits_of rst_n] [bits_of in_*] [bits_of scan_en]]
+set west_pins [concat [bits_of rst_n] [bits_of scan_en]]
 foreach port [concat [bits_of "$scan_in_port*"] [bits_of "$scan_out_port*"]] {
   if {![regexp {\[([0-9]+)\]$} $port -> bit] || $bit >= $scan_chains} {
     lappend west_pins $port
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region "left:[expr {$core_ly + $pin_corner_space}]-[expr {$core_uy - $pin_corner_space}]"
+
+# The ingress pins face the west strip south of the central channel, where the ingress and the setup
+# pipeline are placed.
+set_io_pin_constraint -pin_names [bits_of in_*] -region "left:[expr {$core_ly + $pin_corner_space}]-$channel_ly"
 
 set west_strip_ux [expr {$first_x - $slice_halo}]
 set_io_pin_constraint -pin_names [concat [bits_of mreq_*] [bits_of fill_*]] \

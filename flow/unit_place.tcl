@@ -31,26 +31,107 @@ set east_lx [tcl::mathfunc::max {*}[lmap inst [dict values $slices] {[$inst getB
 set channel_ly [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst getBBox] yMax}]]
 set channel_uy [tcl::mathfunc::max {*}[lmap inst [dict values $slices] {[$inst getBBox] yMin}]]
 set halo [expr {round($slice_halo * $dbu)}]
+set keepout [expr {round($slice_pin_keepout * $dbu)}]
+set centres [lmap inst [dict values $slices] {[$inst getBBox] xCenter}]
+set middle_x [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}]
+set north_row [lmap inst [dict values $slices] {
+  if {[[odb::dbIntProperty_find $inst slice_number] getValue] >= $columns} {set inst} else {continue}
+}]
+set north_east_lx [tcl::mathfunc::max {*}[lmap inst $north_row {[$inst getBBox] xMax}]]
+
+# Synthesis keeps module names on registers only. A guide marked cone also takes the logic in the
+# fan-in of its registers, back to other registers, ports and slices, or the placer sets the registers
+# apart from their own logic.
+proc fan_in_logic {insts} {
+  set taken [dict create]
+  foreach inst $insts {
+    dict set taken [$inst getName] 1
+  }
+  set found {}
+  set queue $insts
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [dict exists $taken [$source getName]] || [$master isBlock]
+            || [$master isSequential] || [$master getType] ne "CORE" || [$source getGroup] ne "NULL"} {
+          continue
+        }
+        dict set taken [$source getName] 1
+        lappend found $source
+        lappend queue $source
+      }
+    }
+  }
+  return $found
+}
 
 foreach guide $place_guides {
-  lassign $guide pattern area
+  lassign $guide pattern area extent
   set members [dict create]
   foreach inst [$block getInsts] {
     if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> number]} {
-      dict lappend members [expr {$area eq "head" ? "all" : $number}] $inst
+      dict lappend members [expr {$area in {head middle merge north setup} ? "all" : $number}] $inst
     }
   }
   if {[dict size $members] == 0} {
     error "place: no instance matches the placement guide $pattern"
+  }
+  if {$extent eq "cone"} {
+    dict for {number insts} $members {
+      dict lappend members $number {*}[fan_in_logic $insts]
+    }
   }
   dict for {number insts} $members {
     switch $area {
       head {
         set region_box [list [$core xMin] $channel_ly [expr {$west_ux - $halo}] $channel_uy]
       }
+      setup {
+        set region_box [list [$core xMin] [$core yMin] [expr {$west_ux - $halo}] $channel_ly]
+      }
+      middle {
+        set member_area 0
+        foreach inst $insts {
+          set master [$inst getMaster]
+          incr member_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+        set ly [expr {$channel_ly + $halo + $keepout}]
+        set uy [expr {$channel_uy - $halo - $keepout}]
+        set width [expr {round($member_area / $place_density / ($uy - $ly))}]
+        set region_box [list [expr {$middle_x - $width / 2}] $ly [expr {$middle_x + $width / 2}] $uy]
+      }
+      north {
+        set member_area 0
+        foreach inst $insts {
+          set master [$inst getMaster]
+          incr member_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+        set strip [expr {$west_ux - $halo - [$core xMin]}]
+        set height [expr {round($member_area / $place_density / $strip)}]
+        set region_box [list [$core xMin] [expr {[$core yMax] - $height}] [expr {$west_ux - $halo}] [$core yMax]]
+      }
+      merge {
+        set member_area 0
+        foreach inst $insts {
+          set master [$inst getMaster]
+          incr member_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+        set strip [expr {$west_ux - $halo - [$core xMin]}]
+        set height [expr {round($member_area / $place_density / $strip)}]
+        set region_box [list [$core xMin] $channel_uy [expr {$west_ux - $halo}] [expr {$channel_uy + $height}]]
+      }
       east {
         set ly [expr {[$core yMin] + round($number * $result_band)}]
-        set region_box [list [expr {$east_lx + $halo}] $ly [$core xMax] [expr {$ly + round($result_band)}]]
+        set lx [expr {$number >= $columns ? $north_east_lx : $east_lx}]
+        set region_box [list [expr {$lx + $halo}] $ly [$core xMax] [expr {$ly + round($result_band)}]]
       }
       channel {
         set box [[dict get $slices $number] getBBox]
@@ -96,10 +177,28 @@ source [file join [file dirname [info script]] unit_scan_stitch.tcl]
 
 # REPAIR
 # Timing repair runs here already, because the long wires between the slices and the strips are
-# placed for good at this stage.
+# placed for good at this stage. It runs on a legal placement: on the global one it read the long
+# buffered nets to the east strip 170 ps faster than the same cells read once legalized.
+# The first repair only sizes the chains of small buffers that design repair put on those nets, and
+# sizing down leaves a few slews just over the limit. After design repair mends them, the second
+# repair starts near the target and buffers the long nets anew (about 4,000 buffers out, 500 in).
+# Repair falls back to the kit's average wire values, which read the long wires here about a third
+# lighter than the extraction rules do. The rules are read again before every estimate, so that repair
+# works on the wires that the report times (without it, placement read +12 ps where the report read
+# -123 ps on the same layout).
 buffer_ports
+set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
@@ -149,6 +248,7 @@ dict for {name rows} $row_area {
 close $report
 
 # TIMING
+set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   > $build/place_setup.rpt

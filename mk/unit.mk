@@ -74,9 +74,10 @@ $(eval $(call unit_stage,scan_swap,scan_swap,$(UNIT)/pdn.odb))
 $(eval $(call unit_stage,place,unit_place,$(UNIT)/scan_swap.odb flow/unit_scan_stitch.tcl $(SLICE_LIB)))
 
 # REPORTS
-$(UNIT)/reports/place_%_figures.txt: $(UNIT)/place.odb flow/report.tcl
+# The unit's own report script times with the estimates that its placement repaired against.
+$(UNIT)/reports/place_%_figures.txt: $(UNIT)/place.odb flow/unit_report.tcl
 	$(call timed,$(unit_layout) REPORT_STAGE=place SDC_MODE=$* \
-	  $(call layout,flow/report.tcl,$(UNIT)/logs/report_place_$*.log),$(UNIT)/logs/report_place_$*.log)
+	  $(call layout,flow/unit_report.tcl,$(UNIT)/logs/report_place_$*.log),$(UNIT)/logs/report_place_$*.log)
 
 $(UNIT)/place.png: $(UNIT)/place.def flow/unit_picture.tcl
 	$(call timed,BUILD_DIR=$(UNIT) PICTURE_STAGE=place LEF_FILES="$(UNIT_LEF_FILES)" QT_QPA_PLATFORM=offscreen \
