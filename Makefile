@@ -121,3 +121,4 @@ include model/protocol/model.mk
 include mk/unit.mk
 include mk/signoff.mk
 include mk/ci.mk
+include mk/checks.mk
