@@ -4,6 +4,8 @@ include tools/tools.mk
 .PHONY: FORCE slice-synth slice-floorplan slice-global-place slice-place slice-picture equivalence-slice
 
 # KIT
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 VTS := LVT SLVT
@@ -84,6 +86,39 @@ $(eval $(call layout_stage,scan_stitch,$(SLICE)/global_place.odb))
 $(eval $(call layout_stage,place,$(SLICE)/scan_stitch.odb))
 
 $(SLICE)/place.def $(SLICE)/place.v: $(SLICE)/place.odb ;
+
+# CLOCK TREE, ROUTING AND GDS
+# These stages repair setup at the slow corner and hold at the fast one, in one session.
+.PHONY: slice-cts slice-route slice-final slice-signoff
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+export FAST_LIB_FILES
+
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+
+# $(call corner_stage,stage,inputs)
+define corner_stage
+$(SLICE)/$(1).stamp: $(2) FORCE
+	$$(call stamp,flow/$(1).tcl flow/load_corners.tcl flow/rst_slice.tcl $(SLICE_SDC) $(2),$$(TOOL_VERSIONS) $$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE))
+
+$(SLICE)/$(1).odb: $(SLICE)/$(1).stamp
+	$$(call timed,$$(slice_layout) $$(call layout,flow/$(1).tcl,$(SLICE)/logs/$(1).log),$(SLICE)/logs/$(1).log)
+
+$(SLICE)/$(1).def: $(SLICE)/$(1).odb ;
+endef
+
+SLICE_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(eval $(call corner_stage,cts,$(SLICE)/place.odb))
+$(eval $(call corner_stage,route,$(SLICE)/cts.odb))
+$(eval $(call corner_stage,final,$(SLICE)/route.odb flow/gds_merge.py $(SLICE_CELL_GDS) $(LEF_FILES)))
+
+$(SLICE)/final.gds $(SLICE)/final.v: $(SLICE)/final.odb ;
+
+# The top's check of levels reads this folder.
+slice-signoff: $(SLICE)/final.odb
+	$(SIGNOFF_RUN) signoff/rst_slice.toml --out build/signoff/rst_slice
 
 # REPORTS
 $(SLICE)/reports/place_%_figures.txt: $(SLICE)/place.odb flow/report.tcl

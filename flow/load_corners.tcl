@@ -54,9 +54,13 @@ proc write_stage_figures {stage} {
   }
   close $figures
   report_clock_latency -digits 1 > $reports/${stage}_latency.rpt
+  set memory_clocks [get_pins -of_objects [get_cells -filter is_memory] -filter is_clock]
   foreach corner {ss ff} {
     report_clock_latency -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
     report_clock_skew -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
+    foreach pin $memory_clocks {
+      report_arrival -scene $corner -digits 1 $pin >> $reports/${stage}_latency.rpt
+    }
   }
   report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/${stage}_setup.rpt
