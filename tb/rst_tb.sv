@@ -29,6 +29,15 @@ module rst_tb;
   localparam logic [31:0] NAMELESS_WINDOW = 32'h0400_0000;
   localparam int NAMELESS_SPAN = 4096;
   localparam int SLICE_FIELDS = 1 << SLICE_ID_WIDTH;
+  // Index windows of the cache sweep and of the rounding vertices, which no other traffic uses.
+  localparam logic [31:0] SWEEP_WINDOW = 32'h0100_0000;
+  localparam logic [31:0] ROUNDING_WINDOW = 32'h0200_0000;
+  // A configuration behind a slice's last vertex takes effect only once that vertex has left the slice, and the leaf
+  // test behind it is then decoded, dispatched and looked up: its first vertex reaches the lane at least this many
+  // edges after the last vertex ahead of the configuration (from the slice latency and the top's three stages). The
+  // upper limit is the bench's own allowance for the idle report, the settling and the barrier register.
+  localparam int BARRIER_GAP_MIN = 13;
+  localparam int BARRIER_GAP_MAX = 24;
 
   // RANDOM STREAMS
   class random_stream;
@@ -257,6 +266,20 @@ module rst_tb;
   int window_end;
   int window_results;
   int wrap_leaves;
+  int sweep_leaves;
+  int barrier_checks;
+  int barrier_gap_least;
+  int barrier_gap_most;
+  int rounding_vertices;
+  int rounding_ties;
+  int rounding_near;
+
+  // DIRECTED CHECK STATE
+  logic [95:0] vertex_override [logic [31:0]];
+  int forced_hit_slice;
+  int probe_slice;
+  int probe_cycles [$];
+  logic [31:0] last_fill_index;
 
   // ERRORS
   function automatic void report_error(string message);
@@ -302,6 +325,9 @@ module rst_tb;
              requests_total, fills_total, max_outstanding, strays_sent, strays_skipped, packets_discarded, resets_done);
     $display("SUMMARY checks: hit latency on %0d leaves (%0d voided), setup latency on %0d (worst %0d), late vertices with a fill %0d, leaf number steps %0d",
              latency_leaves, latency_voided, setup_checks, setup_latency_worst, overtaken_checked, number_steps_checked);
+    $display("SUMMARY directed: cache sweep leaves %0d, barrier gaps %0d (%0d to %0d edges), rounding vertices %0d (%0d exact ties, %0d near ties)",
+             sweep_leaves, barrier_checks, barrier_checks > 0 ? barrier_gap_least : 0, barrier_gap_most, rounding_vertices,
+             rounding_ties, rounding_near);
     for (int value = 0; value < 32; value++) begin
       if (latency_histogram[value] > 0) begin
         $display("SUMMARY hit latency: %0d vertices on the port from edge E+%0d+k", latency_histogram[value], value);
@@ -386,6 +412,9 @@ module rst_tb;
   function automatic logic [95:0] vertex_value(logic [31:0] base, logic [31:0] index, bit poison);
     logic [95:0] vertex;
     logic [63:0] key;
+    if (!poison && vertex_override.exists(index)) begin
+      return vertex_override[index];
+    end
     for (int axis = 0; axis < 3; axis++) begin
       key = {base, index} ^ value_salt ^ {32'(axis + 1) * 32'h632B_E5AB, 32'(poison) * 32'h5BD1_E995};
       vertex[32*axis +: 32] = float_from_hash(mix(key), corner_values);
@@ -647,6 +676,9 @@ module rst_tb;
         all_hit = 1'b0;
       end
     end
+    if (leaf.slice == forced_hit_slice) begin
+      all_hit = 1'b1;
+    end
     slice_ready = 1'b1;
     foreach (state.open[i]) begin
       if (!ray_valid(state.open[i].ray, "open leaf test")) begin
@@ -844,6 +876,10 @@ module rst_tb;
     progress_cycle = cycle;
     if (window_start > 0 && cycle >= window_start && cycle < window_end) begin
       window_results = window_results + 1;
+      state.window_results = state.window_results + 1;
+    end
+    if (slice == probe_slice) begin
+      probe_cycles.push_back(cycle);
     end
     if (corner == 3) begin
       report_error($sformatf("slice %0d: result with corner 3 (slot %0d triangle %0d leaf number %0d)", slice, slot, triangle,
@@ -1038,6 +1074,7 @@ module rst_tb;
     end
     outstanding_requests = outstanding_requests - 1;
     last_fill[index] = cycle;
+    last_fill_index = index;
     for (int s = 0; s < SLICES; s++) begin
       if (slice_model[s].waiting.exists(index)) begin
         slice_model[s].fill_disturb_cycle = cycle;
@@ -1521,6 +1558,294 @@ module rst_tb;
     end
   endtask
 
+  // CACHE SWEEP
+  // Leaf tests over the 256 indices from first, one index a set, in one slice: indices 0 to 254 in eleven leaf tests,
+  // or the tail, 253 to 255, which is issued apart because a lookup of an index whose fill is being written refetches
+  // it into the other way.
+  task automatic sweep_sets(int slice, int number, logic [31:0] first, bit tail, int depth);
+    if (tail) begin
+      issue_leaf(make_ray(slice, number), first + 32'd253, 1, depth);
+      return;
+    end
+    for (int j = 0; j < 11; j++) begin
+      issue_leaf(make_ray(slice, number + j % 4), first + 32'(24 * j), j < 10 ? 8 : 5, depth);
+    end
+  endtask
+
+  // Every slice fills two indices into each of its 256 sets, which a two-way cache must then hold together: a second
+  // pass makes no memory request, and slice 0 meets the hit latency on every leaf test. After a new base with an
+  // invalidate, the first index of each set comes back alone; a way marked valid by mistake would still hold the old
+  // vertex of the second index. A third index per set then forces replacement, and every value is checked.
+  task automatic cache_sweep(int number);
+    logic [31:0] way_base [3];
+    int requests_before;
+    way_base[0] = SWEEP_WINDOW;
+    way_base[1] = SWEEP_WINDOW + 32'h0000_8000;
+    way_base[2] = SWEEP_WINDOW + 32'h0000_4000;
+    wait_quiet();
+    fill_delay_min = 2;
+    fill_delay_max = 12;
+    issue(config_packet(current_base, 1'b0, 1'b1));
+    for (int way = 0; way < 2; way++) begin
+      for (int tail = 0; tail < 2; tail++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          sweep_sets(s, number, way_base[way] + 32'(s) * 32'h0001_0000, tail == 1, 8);
+        end
+        wait_quiet();
+      end
+    end
+
+    // both indices of every set resident
+    requests_before = requests_total;
+    for (int j = 0; j < 12; j++) begin
+      for (int way = 0; way < 2; way++) begin
+        forced_hit_slice = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          issue_leaf(make_ray(s, number + j % 4), way_base[way] + 32'(s) * 32'h0001_0000 + 32'(j < 11 ? 24 * j : 253),
+                     j < 10 ? 8 : j == 10 ? 5 : 1);
+        end
+        wait_quiet();
+        forced_hit_slice = -1;
+        sweep_leaves = sweep_leaves + SLICES;
+      end
+    end
+    if (requests_total != requests_before) begin
+      report_error($sformatf("cache sweep: %0d memory requests while two indices of every set were resident in a two-way cache",
+                             requests_total - requests_before));
+    end
+
+    // new base: two leaf tests of the same indices while their fills are slow, so the second looks them up again
+    // before the fill and must find its ways invalid, although the memories still hold the vertices of the old base;
+    // first of all the index of the last fill under the old base, which every slice has seen on its fill input
+    issue(config_packet(current_base + 32'h0000_1000, 1'b1, 1'b1));
+    fill_delay_min = 60;
+    fill_delay_max = 80;
+    for (int s = 0; s < SLICES; s++) begin
+      issue_leaf(make_ray(s, number + 4), last_fill_index, 1);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      issue_leaf(make_ray(s, number), way_base[0] + 32'(s) * 32'h0001_0000, 8);
+      issue_leaf(make_ray(s, number + 1), way_base[0] + 32'(s) * 32'h0001_0000, 8);
+    end
+    wait_quiet();
+    fill_delay_min = 2;
+    fill_delay_max = 12;
+
+    // then the first index of each set alone, then the second, which no lookup has touched since the invalidate, then
+    // a third
+    for (int way = 0; way < 3; way++) begin
+      for (int tail = 0; tail < 2; tail++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          sweep_sets(s, number, way_base[way] + 32'(s) * 32'h0001_0000, tail == 1, 8);
+        end
+        wait_quiet();
+      end
+    end
+    for (int way = 0; way < 3; way++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        sweep_sets(s, number, way_base[(way + 1) % 3] + 32'(s) * 32'h0001_0000, 1'b0, 8);
+        sweep_sets(s, number, way_base[(way + 1) % 3] + 32'(s) * 32'h0001_0000, 1'b1, 8);
+      end
+    end
+    wait_quiet();
+    fill_delay_min = 10;
+    fill_delay_max = 30;
+  endtask
+
+  // CONFIGURATION BARRIER
+  // A leaf test of slice 0, a configuration that changes nothing, and another leaf test of slice 0, all hits. The
+  // barrier must hold the second leaf test until the first has left the slice, and must then let it go promptly.
+  task automatic barrier_gaps(logic [31:0] window, int rounds);
+    int ray;
+    int count;
+    int gap;
+    for (int round = 0; round < rounds; round++) begin
+      wait_quiet();
+      wait_cycles(8);
+      probe_cycles.delete();
+      probe_slice = 0;
+      ray = make_ray(0, round % 8);
+      count = stim.range(1, 8);
+      issue_leaf(ray, hit_first(ray, window, count), count);
+      issue(config_packet(current_base, 1'b0, 1'b0));
+      ray = make_ray(0, (round + 3) % 8);
+      issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+      wait_quiet();
+      probe_slice = -1;
+      if (probe_cycles.size() <= 3 * count) begin
+        report_error($sformatf("bench: barrier round %0d saw %0d results of slice 0", round, probe_cycles.size()));
+        continue;
+      end
+      gap = probe_cycles[3 * count] - probe_cycles[3 * count - 1];
+      barrier_checks = barrier_checks + 1;
+      barrier_gap_least = gap < barrier_gap_least ? gap : barrier_gap_least;
+      barrier_gap_most = gap > barrier_gap_most ? gap : barrier_gap_most;
+      if (gap < BARRIER_GAP_MIN || gap > BARRIER_GAP_MAX) begin
+        report_error($sformatf("barrier: the first vertex behind a configuration reached the lane %0d edges after the last vertex ahead of it, allowed %0d to %0d",
+                               gap, BARRIER_GAP_MIN, BARRIER_GAP_MAX));
+      end
+    end
+  endtask
+
+  // ROUNDING OPERANDS
+  // A binary32 significand (24 bits with the hidden one) whose lowest set bit is at position trailing.
+  function automatic logic [23:0] sparse_significand(int trailing);
+    logic [23:0] significand;
+    if (trailing >= 23) begin
+      return 24'h80_0000;
+    end
+    significand = {1'b1, 23'(stim.next())};
+    significand = significand & ~((24'd1 << trailing) - 24'd1);
+    significand[trailing] = 1'b1;
+    return significand;
+  endfunction
+
+  // A partner significand whose product with given sits exactly halfway between two binary32 values (tie), or just
+  // above halfway with only a few low sticky bits set (near); the lowest set bit of a product of two significands is
+  // the sum of theirs. Returns 0 when no partner was found.
+  function automatic logic [23:0] rounding_partner(logic [23:0] given, bit tie);
+    int given_trailing;
+    int lowest;
+    int partner_trailing;
+    bit high;
+    logic [23:0] partner;
+    logic [47:0] product;
+    given_trailing = 23;
+    for (int position = 23; position >= 0; position--) begin
+      if (given[position]) begin
+        given_trailing = position;
+      end
+    end
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      high = stim.chance(50);
+      lowest = (tie ? 22 : stim.range(14, 21)) + int'(high);
+      partner_trailing = lowest - given_trailing;
+      if (partner_trailing < 0 || partner_trailing > 23) begin
+        continue;
+      end
+      partner = sparse_significand(partner_trailing);
+      product = 48'(given) * 48'(partner);
+      if (product[47] == high && product[22 + int'(high)]) begin
+        return partner;
+      end
+    end
+    return 24'd0;
+  endfunction
+
+  function automatic logic [31:0] float_of(bit sign, int exponent, logic [23:0] significand);
+    return {sign, 8'(exponent), significand[22:0]};
+  endfunction
+
+  // ROUNDING TIES
+  // Products at and just above the rounding point, in the setup (Sx = dx * Sz with Sz from any dominant component) and
+  // in the transform (Sx * tz with Sz a power of two, so Sx carries the chosen significand, and tz = v[kz] with o[kz] = 0).
+  task automatic rounding_phase(int number);
+    logic [95:0] origin;
+    logic [31:0] direction [3];
+    logic [31:0] shear [2];
+    logic [31:0] reciprocal;
+    logic [23:0] partner;
+    logic [95:0] vertex;
+    logic [31:0] first;
+    ray_data_t expected;
+    int axis_z;
+    int ray;
+    bit tie;
+    for (int r = 0; r < 4; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ray = make_ray(s, number + r);
+        wait_ray_idle(ray);
+        axis_z = stim.below(3);
+        origin = random_origin();
+        origin[32 * axis_z +: 32] = 32'd0;
+        if (r % 2 == 0) begin
+          // transform ties: Sz = 1/4, shear factors with few trailing zeros half of the time
+          direction[axis_z] = {stim.chance(50) ? 1'b1 : 1'b0, 31'h4080_0000};
+          for (int axis = 0; axis < 3; axis++) begin
+            if (axis != axis_z) begin
+              direction[axis] = float_of(stim.chance(50), stim.range(126, 128),
+                                         sparse_significand(stim.chance(50) ? stim.range(0, 6) : stim.range(0, 23)));
+            end
+          end
+        end
+        else begin
+          // setup ties: the other components pair with the rounded reciprocal of the dominant one
+          direction[axis_z] = float_of(stim.chance(50), 128, {1'b1, 23'(stim.next())});
+          reciprocal = fp_recip(direction[axis_z]);
+          for (int axis = 0; axis < 3; axis++) begin
+            if (axis != axis_z) begin
+              tie = stim.chance(60);
+              partner = rounding_partner({1'b1, reciprocal[22:0]}, tie);
+              if (partner == 24'd0) begin
+                partner = {1'b1, 23'(stim.next())};
+              end
+              else if (tie) begin
+                rounding_ties = rounding_ties + 1;
+              end
+              else begin
+                rounding_near = rounding_near + 1;
+              end
+              direction[axis] = float_of(stim.chance(50), stim.range(126, 127), partner);
+            end
+          end
+        end
+        issue(setup_packet(ray, r == 3, origin, {direction[2], direction[1], direction[0]}));
+        expected = ray_setup(origin, {direction[2], direction[1], direction[0]});
+        shear[0] = expected.shear_x;
+        shear[1] = expected.shear_y;
+
+        // vertices whose tz pairs with Sx on even corners and with Sy on odd ones
+        for (int leaf = 0; leaf < 2; leaf++) begin
+          first = ROUNDING_WINDOW + 32'(s) * 32'h0000_1000 + 32'(r * 64 + leaf * 24);
+          for (int k = 0; k < 24; k++) begin
+            vertex = {stim.next(), stim.next(), stim.next()};
+            for (int axis = 0; axis < 3; axis++) begin
+              vertex[32 * axis + 23 +: 8] = 8'(stim.range(125, 130));
+            end
+            tie = stim.chance(60);
+            partner = rounding_partner({1'b1, shear[k % 2][22:0]}, tie);
+            if (partner == 24'd0) begin
+              partner = sparse_significand(stim.range(10, 23));
+            end
+            else if (tie) begin
+              rounding_ties = rounding_ties + 1;
+            end
+            else begin
+              rounding_near = rounding_near + 1;
+            end
+            vertex[32 * axis_z +: 32] = float_of(stim.chance(50), stim.range(126, 130), partner);
+            vertex_override[first + 32'(k)] = vertex;
+            rounding_vertices = rounding_vertices + 1;
+          end
+          issue_leaf(ray, first, 8);
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // RAY WRITES AND READS OF ONE SLOT
+  // A leaf test of a slot, a setup of that slot and a leaf test right behind it, in slice 0: the ray write meets the
+  // lookups of the first leaf test in the slice and the reads of the second right after it.
+  task automatic write_then_read(logic [31:0] window, int rounds);
+    int ray;
+    int other;
+    for (int round = 0; round < rounds; round++) begin
+      ray = make_ray(0, round % 8);
+      other = make_ray(0, (round + 1) % 8);
+      wait_ray_idle(ray);
+      issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+      issue_leaf(other, hit_first(other, window, 8), stim.range(1, 8));
+      issue_setup(ray, round % 3 == 2);
+      issue_leaf(ray, hit_first(ray, window, 8), stim.range(1, 8));
+      issue_leaf(ray, hit_first(ray, window, 8), 1);
+      if (round % 4 == 3) begin
+        wait_quiet();
+      end
+    end
+    wait_quiet();
+  endtask
+
   // TESTS
   task automatic test_workload();
     logic [31:0] window;
@@ -1541,6 +1866,13 @@ module rst_tb;
     $display("FIGURE slices %0d", SLICES);
     if (requests_total > 0 && window_results < 4096 * SLICES) begin
       $display("NOTE workload: %0d results in the window; %0d memory requests in the run", window_results, requests_total);
+    end
+    // every leaf test of the window hits and has eight triangles, so each slice delivers one vertex every cycle
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_model[s].window_results < 4096) begin
+        report_error($sformatf("workload: slice %0d delivered %0d vertices in the window of 4096 cycles, one a cycle required",
+                               s, slice_model[s].window_results));
+      end
     end
   endtask
 
@@ -1708,6 +2040,7 @@ module rst_tb;
       end
     end
     wait_quiet();
+    write_then_read(window, 16);
   endtask
 
   task automatic test_config();
@@ -1917,6 +2250,8 @@ module rst_tb;
       endcase
     end
     wait_quiet();
+    barrier_gaps(window, 8);
+    cache_sweep(0);
     if (latency_leaves < 30) begin
       report_error($sformatf("bench: hit latency was checked on only %0d leaf tests", latency_leaves));
     end
@@ -1973,6 +2308,7 @@ module rst_tb;
       issue_leaf(ray, 32'h000F_0000 + 32'(stim.below(4096)), stim.range(1, 8));
     end
     wait_quiet();
+    rounding_phase(16);
   endtask
 
   task automatic test_random();
@@ -2111,6 +2447,15 @@ module rst_tb;
     number_steps_checked = 0;
     window_results = 0;
     wrap_leaves = 0;
+    sweep_leaves = 0;
+    barrier_checks = 0;
+    barrier_gap_least = 1000000;
+    barrier_gap_most = 0;
+    rounding_vertices = 0;
+    rounding_ties = 0;
+    rounding_near = 0;
+    forced_hit_slice = -1;
+    probe_slice = -1;
     for (int value = 0; value < 32; value++) begin
       latency_histogram[value] = 0;
     end
