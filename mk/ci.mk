@@ -8,6 +8,7 @@ ci:
 	$(MAKE) equivalence-slice
 	$(MAKE) slice-abstract
 	$(MAKE) unit-synth
+	$(MAKE) unit-place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"

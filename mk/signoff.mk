@@ -1,11 +1,13 @@
 .PHONY: signoff signoff-design-bench signoff-early check-floorplan
 
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 
-# CONSTRAINTS AND SOURCES
+# CONSTRAINTS, SOURCES AND BENCH
+# The slice's mutants run from the first landing whose bench passes. The unit's join once their first whole run
+# has finished, so that its misses can be listed.
 signoff-design-bench:
-	$(SIGNOFF_RUN) signoff/rst_slice.toml --only lock,design,bench --out build/signoff/rst_slice.ci
+	$(SIGNOFF_RUN) signoff/rst_slice.toml --only lock,design,bench,mutants --out build/signoff/rst_slice.ci
 	$(SIGNOFF_RUN) signoff/rst_unit.toml --only lock,design,bench --out build/signoff/rst_unit.ci
 
 # The slice is judged on its placed layout, the unit on its synthesized netlist.
@@ -15,6 +17,7 @@ signoff-early:
 
 check-floorplan:
 	checks/floorplan_check rst_slice build/rst_slice/place.def flow/rst_slice.tcl
+	checks/floorplan_check rst_unit build/rst_unit/place.def flow/rst_unit.tcl build/rst_slice/abstract/rst_slice.lef
 
 # FULL SIGN-OFF
 # An own check that fails counts as open while signoff/pending lists its key, as the command does for its own.
