@@ -25,6 +25,9 @@ r09    7         slice     detailed route      +1.5      0        +1.2 FF   1-2 
 (2) Tracks over capacity left by the incremental global route after repair.
 (3) Markers of the router's own check. The sign-off command's checks have not run on this layout.
 
+Runs r01 to r05 were made on working states before the count of seven slices was fixed. Runs r06 and r08 were made on
+the RTL of commit c75b727 with the flow of commit c9a5be1, and r09 with the stages of commit 88df11d.
+
 Records
 -------
 

@@ -21,7 +21,7 @@ tests) and the record of the run.
 |---|---|---|---|
 | Clock at SS, placement | 909 ps | slice +35.0 ps, top +36.2 ps slack (estimate, ideal clocks) | r06, r08 |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
-| Hit latency | 14 cycles or fewer | 13 cycles | bench `test=latency` |
+| Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
 | Cells | about 225,000 | about 233,000 at synthesis (slice 29,112, top about 28,800) | r01 |
 | SLVT share | at most 35% per level | slice 8.1% routed, top 14.6% at placement | r09, r08 |
 | Outline | about 2:1 | 626.1 x 308.3 um, 2.03:1 | r08 |
@@ -33,7 +33,7 @@ tests) and the record of the run.
 | Static IR drop | 1.5% a level | not measured yet | |
 | Sign-off | SIGNOFF PASS at both levels | not run on the seven-slice layout | |
 
-Figures from placement use ideal clocks and estimated wires, and the top's rest on the slice's placed-stage view, so
+The runs and the commits they were made on are listed in `runs/runs.rst`. Figures from placement use ideal clocks and estimated wires, and the top's rest on the slice's placed-stage view, so
 they are estimates. The memories have one typical view and no layout, so every figure that rests on them is an
 estimate too.
 
