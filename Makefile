@@ -72,7 +72,7 @@ $(SLICE_NETLIST): $(SLICE)/synth.stamp
 # $(call layout_stage,stage,inputs)
 define layout_stage
 $(SLICE)/$(1).stamp: $(2) FORCE
-	$$(call stamp,flow/$(1).tcl flow/load.tcl flow/rst_slice.tcl $(SLICE_SDC) $(2),$$(TOOL_VERSIONS) $$(LIB_FILES) $$(DONT_USE))
+	$$(call stamp,flow/$(1).tcl flow/load.tcl tools/layout_hooks.tcl flow/rst_slice.tcl $(SLICE_SDC) $(2),$$(TOOL_VERSIONS) $$(LIB_FILES) $$(DONT_USE))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).stamp
 	$$(call timed,$$(slice_layout) $$(call layout,flow/$(1).tcl,$(SLICE)/logs/$(1).log),$(SLICE)/logs/$(1).log)
@@ -100,7 +100,7 @@ slice-final: $(SLICE)/final.odb
 # $(call corner_stage,stage,inputs)
 define corner_stage
 $(SLICE)/$(1).stamp: $(2) FORCE
-	$$(call stamp,flow/$(1).tcl flow/load_corners.tcl flow/rst_slice.tcl $(SLICE_SDC) $(2),$$(TOOL_VERSIONS) $$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE))
+	$$(call stamp,flow/$(1).tcl flow/load_corners.tcl tools/layout_hooks.tcl flow/rst_slice.tcl $(SLICE_SDC) $(2),$$(TOOL_VERSIONS) $$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).stamp
 	$$(call timed,$$(slice_layout) $$(call layout,flow/$(1).tcl,$(SLICE)/logs/$(1).log),$(SLICE)/logs/$(1).log)

@@ -45,6 +45,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# Without timestamps the same DEF gives the same GDS, byte for byte.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds_merge: {gds_file} with {len(placed)} cells from the DEF, black boxes: "
       + " ".join(sorted(layout.cell(index).name for index in placed if layout.cell(index).is_empty())))

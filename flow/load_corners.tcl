@@ -2,6 +2,7 @@ set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] $design.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one. The memories have a typical view only,

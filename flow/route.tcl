@@ -45,7 +45,7 @@ detailed_route -output_drc $reports/route_drc.rpt {*}$route_layers
 # REPAIR ON EXTRACTED WIRES
 # Routing takes a few picoseconds of hold and setup from what the global routes promised.
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_timing_on_routes -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [concat -output_drc $reports/route_drc.rpt $route_layers]
 set_dont_use $hold_cells
 

@@ -7,7 +7,7 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 # Estimates follow the kit's extraction rules by layer, since the top's long wires run on M6 and M7
 # at a third of the resistance that the kit's average wire values give.
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE)
 
@@ -187,17 +187,17 @@ source [file join [file dirname [info script]] unit_scan_stitch.tcl]
 # works on the wires that the report times (without it, placement read +12 ps where the report read
 # -123 ps on the same layout).
 buffer_ports
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
@@ -248,7 +248,7 @@ dict for {name rows} $row_area {
 close $report
 
 # TIMING
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   > $build/place_setup.rpt

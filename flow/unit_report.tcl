@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

@@ -12,7 +12,7 @@ slice_abstract = DESIGN=rst_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) SDC_M
 slice-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_ABSTRACT)/rst_slice_$(corner).lib)
 
 $(SLICE_ABSTRACT)/abstract.stamp: $(SLICE)/$(ABSTRACT_STAGE).odb FORCE
-	$(call stamp,flow/slice_abstract.tcl flow/load.tcl flow/rst_slice.tcl $(SLICE_SDC) $(SLICE)/$(ABSTRACT_STAGE).odb,$(TOOL_VERSIONS) $(LIB_FILES))
+	$(call stamp,flow/slice_abstract.tcl flow/load.tcl tools/layout_hooks.tcl flow/rst_slice.tcl $(SLICE_SDC) $(SLICE)/$(ABSTRACT_STAGE).odb,$(TOOL_VERSIONS) $(LIB_FILES))
 
 # Each corner in a session of its own. The slow one also writes the LEF.
 $(SLICE_ABSTRACT)/rst_slice_%.lib: $(SLICE_ABSTRACT)/abstract.stamp
@@ -60,7 +60,7 @@ $(UNIT_NETLIST): $(UNIT)/synth.stamp
 # $(call unit_stage,stage,script,inputs)
 define unit_stage
 $(UNIT)/$(1).stamp: $(3) FORCE
-	$$(call stamp,flow/$(2).tcl flow/load.tcl flow/rst_unit.tcl $(UNIT_SDC) $(3),$$(TOOL_VERSIONS) $$(UNIT_LIB_FILES) $$(DONT_USE))
+	$$(call stamp,flow/$(2).tcl flow/load.tcl tools/layout_hooks.tcl flow/rst_unit.tcl $(UNIT_SDC) $(3),$$(TOOL_VERSIONS) $$(UNIT_LIB_FILES) $$(DONT_USE))
 
 $(UNIT)/$(1).odb: $(UNIT)/$(1).stamp
 	$$(call timed,$$(unit_layout) $$(call layout,flow/$(2).tcl,$(UNIT)/logs/$(1).log),$(UNIT)/logs/$(1).log)
