@@ -116,9 +116,10 @@ $(eval $(call corner_stage,final,$(SLICE)/route.odb flow/gds_merge.py $(SLICE_CE
 
 $(SLICE)/final.gds $(SLICE)/final.v: $(SLICE)/final.odb ;
 
-# The top's check of levels reads this folder.
+# The top's check of levels reads this folder. A whole run takes over two hours and up to 14 GB, so it
+# keeps to four jobs.
 slice-signoff: $(SLICE)/final.odb
-	$(SIGNOFF_RUN) signoff/rst_slice.toml --out build/signoff/rst_slice
+	signoff run -j 4 signoff/rst_slice.toml --out build/signoff/rst_slice
 
 # REPORTS
 $(SLICE)/reports/place_%_figures.txt: $(SLICE)/place.odb flow/report.tcl

@@ -6,10 +6,10 @@ set_dont_use $::env(DONT_USE)
 
 # CLOCK TREE
 # One tree from the clk pin reaches every register, clock gate and memory clock pin. The memories stay on
-# the clock net: this tree builder hangs each of them on its own leaf of the register tree, sharing the
-# trunk, and lands them inside the registers' arrival window at both corners. Taking them off the net and
-# hanging them on the nearest register leaf afterwards was slower, since no leaf stands within 40 um of a
-# memory clock pin.
+# the clock net: this tree builder gives each memory clock pin a leaf of its own on the register trunk and
+# lands it inside the registers' arrival window at both corners. Taken off the net and hung afterwards on
+# copies of the nearest register leaves, they came up to 80 ps after the last register at SS with 244 ps
+# of slew, since no net of the ungated tree passes within 39 um of a memory clock pin.
 set max_skew 60
 clock_tree_synthesis -max_skew $max_skew
 

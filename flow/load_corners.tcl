@@ -54,15 +54,23 @@ proc write_stage_figures {stage} {
     puts $figures [format "hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -scene $corner]]
   }
   close $figures
-  report_clock_latency -digits 1 > $reports/${stage}_latency.rpt
+  # Each corner apart: a report over both gives the fast corner's earliest arrival beside the slow one's latest.
+  set text ""
   set memory_clocks [get_pins -of_objects [get_cells -filter is_memory] -filter is_clock]
   foreach corner {ss ff} {
-    report_clock_latency -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
-    report_clock_skew -scenes $corner -digits 1 >> $reports/${stage}_latency.rpt
+    append text "CORNER $corner\n"
+    with_output_to_variable part {report_clock_latency -scenes $corner -digits 1}
+    append text $part
+    with_output_to_variable part {report_clock_skew -scenes $corner -digits 1}
+    append text $part
     foreach pin $memory_clocks {
-      report_arrival -scene $corner -digits 1 $pin >> $reports/${stage}_latency.rpt
+      with_output_to_variable part {report_arrival -scene $corner -digits 1 $pin}
+      append text "[get_full_name $pin] $part"
     }
   }
+  set latency [open $reports/${stage}_latency.rpt w]
+  puts -nonewline $latency $text
+  close $latency
   report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
     > $reports/${stage}_setup.rpt
   report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt

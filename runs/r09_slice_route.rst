@@ -27,9 +27,10 @@ whose minimum input delay is -20 ps. The project's own checks on the final netli
     CHECK PASS scan rst_slice 4 chains shift with the listed lengths and inversions, 7952 flops each on one chain in place
     CHECK PASS reset-x rst_slice every control output known from edge 2 on, rst_n sampled high from edge 9
 
-The flow's latency report at SS with derates gives 207 to 268 ps from the slice's clock pin and 61 ps of skew (plan 300
-and 60 ps, limits 350 and 80). The same report without derates lists a branch at 123 ps, which has not been explained
-yet and is open. The clock check of the project needs extracted parasitics of the routed slice, which the flow does not
+The flow's latency report gives 207 to 268 ps from the slice's clock pin and 61 ps of skew at SS (plan 300 and 60 ps,
+limits 350 and 80), and 123 to 159 ps with 36 ps of skew at FF. An earlier report over both corners at once put the fast
+corner's earliest arrival beside the slow corner's latest and read 145 ps of skew; the report is now written one corner
+at a time. The clock check of the project needs extracted parasitics of the routed slice, which the flow does not
 write yet, so it has not run.
 
 Not run on this layout: the sign-off command, the top's clock tree and routing, flat timing and the IR-drop analysis.
