@@ -1388,7 +1388,7 @@ module rst_tb;
     end
   endfunction
 
-  // STIMULUS HELPERS
+  // STIMULUS FUNCTIONS
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
