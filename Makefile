@@ -114,7 +114,7 @@ $(eval $(call corner_stage,cts,$(SLICE)/place.odb))
 $(eval $(call corner_stage,route,$(SLICE)/cts.odb))
 $(eval $(call corner_stage,final,$(SLICE)/route.odb flow/gds_merge.py $(SLICE_CELL_GDS) $(LEF_FILES)))
 
-$(SLICE)/final.gds $(SLICE)/final.v: $(SLICE)/final.odb ;
+$(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb ;
 
 # The top's check of levels reads this folder. A whole run takes over two hours and up to 14 GB, so it
 # keeps to four jobs.

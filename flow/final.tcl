@@ -7,7 +7,7 @@ set_slice_rc
 
 # CHECKS
 check_placement -verbose
-detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+drt::check_drc -output_file $build/reports/final_drc.rpt
 set report [open $build/reports/final_drc.rpt]
 set router_markers [regexp -all {violation type} [read $report]]
 close $report
@@ -26,8 +26,13 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $physical_cells $build/final.v
 
+# PARASITICS
+# One set of extraction rules serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
 # FIGURES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_stage_figures final
 set figures [open $build/reports/final_figures.txt a]
 puts $figures "router_markers $router_markers"

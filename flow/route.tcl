@@ -60,6 +60,8 @@ check_placement -verbose
 # ROUTED TIMING
 write_db $build/route.odb
 write_def $build/route.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 write_stage_figures route
 check_antennas -report_file $reports/route_antennas.rpt

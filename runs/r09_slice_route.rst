@@ -27,11 +27,21 @@ whose minimum input delay is -20 ps. The project's own checks on the final netli
     CHECK PASS scan rst_slice 4 chains shift with the listed lengths and inversions, 7952 flops each on one chain in place
     CHECK PASS reset-x rst_slice every control output known from edge 2 on, rst_n sampled high from edge 9
 
-The flow's latency report gives 207 to 268 ps from the slice's clock pin and 61 ps of skew at SS (plan 300 and 60 ps,
-limits 350 and 80), and 123 to 159 ps with 36 ps of skew at FF. An earlier report over both corners at once put the fast
-corner's earliest arrival beside the slow corner's latest and read 145 ps of skew; the report is now written one corner
-at a time. The clock check of the project needs extracted parasitics of the routed slice, which the flow does not
-write yet, so it has not run.
+The tree itself has 257.6 to 271.5 ps of insertion and 13.9 ps of skew by the flow's report; spreads of 61 ps read
+earlier were the early and late derates, not skew. The memory clock pins land at 217 to 258 ps at SS, inside the
+registers' window.
 
-Not run on this layout: the sign-off command, the top's clock tree and routing, flat timing and the IR-drop analysis.
-An earlier whole sign-off run of the slice was made on the six-slice outline and is not counted here.
+A whole sign-off run on this layout (``make slice-signoff``, four jobs, about 135 minutes) ended:
+
+::
+
+    SIGNOFF OPEN rst_slice (not signed off): 27 passed; open: record
+    setup_slack_func_SS_ns 0.002305   hold_slack_func_FF_ns 0.000588
+    clock_latency_ns 0.238            clock_skew_ns 0.021          port_skew_ns 0.0066
+    ir_drop_pct 0.79                  power_mw 47.9                utilisation_pct 49.0
+
+No item failed. The run has not been recorded in ``runs/signoff.csv`` yet, which needs one more whole run with
+``--record``. Hold at FF has only 0.6 ps, on the four paths from ``scan_in`` to the first flop of each chain, below the
+4 to 6 ps by which flat hold reads worse at the top, so flat timing is expected to fail there. The slice's abstract
+written from this layout carries 0 ps of clock-port latency, because its script does not propagate the clock; the
+top's balancing needs that fixed first.

@@ -19,11 +19,13 @@ r06    7         slice     placement           +35.0     0        -8.9      ..  
 r07    7         top       placement           -123.4    -1,082   +12.7     ..        ..     40,194      6,045
 r08    7         top       placement           +36.2     0        +11.6     ..        ..     38,228      ..
 r09    7         slice     detailed route      +1.5      0        +1.2 FF   1-2 (2)   0 (3)  38,060      5,805
+r10    7         slice     sign-off            +2.3      0        +0.6 FF   ..        0      38,060      5,805
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
 (2) Tracks over capacity left by the incremental global route after repair.
-(3) Markers of the router's own check. The sign-off command's checks have not run on this layout.
+(3) Markers of the router's own check. Run r10 is the sign-off command's whole run on the same layout: OPEN, only
+    ``record`` open; the record is in ``r09_slice_route.rst``.
 
 Runs r01 to r05 were made on working states before the count of seven slices was fixed. Runs r06 and r08 were made on
 the RTL of commit c75b727 with the flow of commit c9a5be1, and r09 with the stages of commit 88df11d.

@@ -10,10 +10,9 @@ cache misses onto one memory port.
 ![Placed unit](runs/rst_unit_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size, and the slice has been carried
-through its clock tree and routing to GDS. The sign-off of the seven-slice slice, the top's clock tree and routing, flat
-timing and the unit's sign-off are open, and every open item stands in `signoff/pending`. A whole sign-off run of the
-slice at an earlier six-slice outline, with the same scripts, passed every check but mutants (mended since by better
-tests) and the record of the run.
+through its clock tree and routing to GDS. A whole sign-off run of the slice ended OPEN with only the run record open
+(r10). The top's clock tree and routing, flat timing and the unit's sign-off are open, and every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,11 +25,11 @@ tests) and the record of the run.
 | SLVT share | at most 35% per level | slice 8.1% routed, top 14.6% at placement | r09, r08 |
 | Outline | about 2:1 | 626.1 x 308.3 um, 2.03:1 | r08 |
 | Channels between slices | at most 12 um | 8.96 um | r08 |
-| Slice after routing | setup and hold met | +1.5 ps at SS, +1.2 ps hold at FF, 0 router markers (flow estimates) | r09 |
+| Slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, only the run record is open; +2.3 ps setup at SS, +0.6 ps hold at FF | r10 |
 | Slice utilization, routed | 52% | 49.0% | r09 |
-| Insertion delay, skew | 350 / 595 ps, 80 / 100 ps | slice 207 to 268 ps, 61 ps (flow estimate); top not built | r09 |
+| Insertion delay, skew | 350 / 595 ps, 80 / 100 ps | slice 238 ps mean, 21 ps skew (sign-off); top not built | r10 |
 | Hold buffers | under 10% of cell area, flat | slice alone 7.16%; flat not measured | r09 |
-| Static IR drop | 1.5% a level | not measured yet | |
+| Static IR drop | 1.5% a level | slice 0.79%; top not built | r10 |
 | Sign-off | SIGNOFF PASS at both levels | not run on the seven-slice layout | |
 
 The runs and the commits they were made on are listed in `runs/runs.rst`. Figures from placement use ideal clocks and estimated wires, and the top's rest on the slice's placed-stage view, so
