@@ -19,20 +19,40 @@ check-floorplan:
 	checks/floorplan_check rst_unit build/rst_unit/place.def flow/rst_unit.tcl build/rst_slice/abstract/rst_slice.lef
 
 # FULL SIGN-OFF
-# An own check that fails counts as open while signoff/pending lists its key, as the command does for its own.
+# Every level is built to GDS, judged by the sign-off command, then by each of the project's own checks on its
+# routed views. A failing step is noted and the rest still run; the target fails at the end if any failed. An own
+# check that fails counts as open while signoff/pending lists its key, as the command does for its own.
+SIGNOFF_FAILED := build/signoff/failed.txt
+
 # $(call own_check,key,command)
 define own_check
 	@if $(2); then echo "OWN PASS $(1)"; \
 	elif grep -q '^$(1)[[:space:]]' signoff/pending; then echo "OWN OPEN $(1)"; \
-	else echo "OWN FAIL $(1)"; exit 1; fi
+	else echo "OWN FAIL $(1)"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
+endef
+
+# $(call signoff_level,level)
+define signoff_level
+	$(SIGNOFF_RUN) signoff/$(1).toml || echo "signoff-$(1)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks LEVEL=$(1) STAGE=final
 endef
 
 signoff:
-	$(MAKE) slice-final
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED)
 	signoff lock
-	$(SIGNOFF_RUN) signoff/rst_slice.toml
-	$(call own_check,floorplan-rst_slice,checks/floorplan_check rst_slice build/rst_slice/final.def flow/rst_slice.tcl)
+	$(MAKE) slice-final
+	$(call signoff_level,rst_slice)
 	$(MAKE) unit-final
-	$(SIGNOFF_RUN) signoff/rst_unit.toml
-	$(call own_check,floorplan-rst_unit,checks/floorplan_check rst_unit build/rst_unit/final.def flow/rst_unit.tcl \
-	  build/rst_slice/abstract/rst_slice.lef)
+	$(call signoff_level,rst_unit)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+.PHONY: own-checks
+own-checks: check-level
+	$(call own_check,floorplan-$(LEVEL),checks/floorplan_check $(LEVEL) $(CHECK_BUILD)/$(STAGE).def flow/$(LEVEL).tcl \
+	  $(call check_slice,$(SLICE)/abstract/rst_slice.lef))
+	$(call own_check,scan-$(LEVEL),$(MAKE) --no-print-directory check-scan)
+	$(call own_check,reset-x-$(LEVEL),$(MAKE) --no-print-directory check-reset-x)
+	$(call own_check,vt-$(LEVEL),$(MAKE) --no-print-directory check-vt)
+	$(call own_check,hold-buffers-$(LEVEL),$(MAKE) --no-print-directory check-hold-buffers)
+	$(call own_check,clocks-$(LEVEL),$(MAKE) --no-print-directory check-clocks)
+	$(call own_check,flat-timing-$(LEVEL),$(MAKE) --no-print-directory check-flat-timing)
