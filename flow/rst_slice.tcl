@@ -34,7 +34,10 @@ set clock_layers M2-M5
 # POWER
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.12
+# The straps are the slice's supply pins, which the top reaches only where its M6 straps cross them. At 0.12 um
+# their resistance between crossings put the 64x64 memories 3.4% below the rail in the flat analysis; 0.216 um is
+# the next width of M5's width table.
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.0

@@ -38,15 +38,15 @@ set rail_width 0.018
 set strip_strap_layer M5
 set strip_strap_width 0.12
 set strip_strap_spacing 0.072
-set strip_strap_pitch 5.4
+set strip_strap_pitch 2.7            ;# at 5.4 um the dense east strip read 1.6% in the flat analysis
 set strip_strap_offset 1.0
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 10.8
+set m6_strap_pitch 5.4               ;# each M6 strap collects from the slices' M5 pins where it crosses them
 set m6_strap_offset 2.7
 set m7_strap_width 0.544
 set m7_strap_spacing 0.32
-set m7_strap_period 8               ;# reservation periods from one M7 pair to the next
+set m7_strap_period 4               ;# reservation periods from one M7 pair to the next (12.3 um)
 set m8_strap_width 1.6
 set m8_strap_spacing 1.6
 set m8_strap_pitch 21.6
