@@ -41,3 +41,11 @@ check-flat-timing: check-level
 	THREADS=$(THREADS) checks/flat_timing $(LEVEL) $(CHECK_BUILD)/$(STAGE).v $(CHECK_SPEF) \
 	  $(if $(filter rst_unit,$(LEVEL)),$(UNIT_SDC),$(SLICE_SDC)) $(call check_slice,$(SLICE)/$(STAGE).v \
 	  $$(sed -n 's/^ *rst_slice \\\?\([^ ]*\) .*/\1=$(subst /,\/,$(CHECK_SLICE_SPEF))/p' $(CHECK_BUILD)/$(STAGE).v 2>/dev/null))
+
+# Flat static IR drop of the unit on its routed layout, with every slice's supply wires and cells in place. Each
+# cell draws what the sign-off runs of both levels measured (their power reports), memories what the limits add.
+.PHONY: check-flat-ir
+check-flat-ir:
+	THREADS=$(THREADS) checks/flat_ir $(UNIT)/final.def $(SLICE)/final.def $(SLICE_LEF) \
+	  build/signoff/rst_unit/power/instances.tsv build/signoff/rst_slice/power/instances.tsv \
+	  signoff/rst_slice.limits.toml signoff/rst_unit.limits.toml build/checks/rst_unit/final/flat_ir

@@ -56,3 +56,8 @@ own-checks: check-level
 	$(call own_check,hold-buffers-$(LEVEL),$(MAKE) --no-print-directory check-hold-buffers)
 	$(call own_check,clocks-$(LEVEL),$(MAKE) --no-print-directory check-clocks)
 	$(call own_check,flat-timing-$(LEVEL),$(MAKE) --no-print-directory check-flat-timing)
+	$(if $(filter rst_unit,$(LEVEL)),$(MAKE) --no-print-directory own-check-flat-ir)
+
+.PHONY: own-check-flat-ir
+own-check-flat-ir:
+	$(call own_check,flat-ir-rst_unit,$(MAKE) --no-print-directory check-flat-ir)
