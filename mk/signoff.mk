@@ -1,6 +1,6 @@
 .PHONY: signoff signoff-design-bench signoff-early check-floorplan
 
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 4
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 
 # CONSTRAINTS, SOURCES AND BENCH
@@ -22,7 +22,14 @@ check-floorplan:
 # Every level is built to GDS, judged by the sign-off command, then by each of the project's own checks on its
 # routed views. A failing step is noted and the rest still run; the target fails at the end if any failed. An own
 # check that fails counts as open while signoff/pending lists its key, as the command does for its own.
+#
+# The two runs go side by side: the unit's check 'levels' reads the slice's verdict when the unit's run ends, and
+# the slice's run (about 2.2 hours, most of it its RTL check on one core) ends first if the unit's (about 1.9 hours)
+# starts SIGNOFF_UNIT_DELAY seconds after it. Should the slice's run end last all the same, the target fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FAILED := build/signoff/failed.txt
+SIGNOFF_UNIT_DELAY ?= 2400
+SIGNOFF_ARGS ?=
 
 # $(call own_check,key,command)
 define own_check
@@ -31,20 +38,25 @@ define own_check
 	else echo "OWN FAIL $(1)"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
 endef
 
-# $(call signoff_level,level)
-define signoff_level
-	$(SIGNOFF_RUN) signoff/$(1).toml || echo "signoff-$(1)" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory own-checks LEVEL=$(1) STAGE=final
-endef
-
 signoff:
-	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED)
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED) build/signoff/rst_slice/report.json build/signoff/rst_unit/report.json
 	signoff lock
 	$(MAKE) slice-final
-	$(call signoff_level,rst_slice)
 	$(MAKE) unit-final
-	$(call signoff_level,rst_unit)
+	{ $(SIGNOFF_RUN) signoff/rst_slice.toml $(SIGNOFF_ARGS) > build/signoff/rst_slice.out 2>&1 \
+	    || echo "signoff-rst_slice" >> $(SIGNOFF_FAILED); } & \
+	  sleep $(SIGNOFF_UNIT_DELAY); \
+	  $(SIGNOFF_RUN) signoff/rst_unit.toml $(SIGNOFF_ARGS) > build/signoff/rst_unit.out 2>&1 \
+	    || echo "signoff-rst_unit" >> $(SIGNOFF_FAILED); \
+	  wait
+	@tail -n 1 build/signoff/rst_slice.out build/signoff/rst_unit.out
+	@if [ ! build/signoff/rst_slice/report.json -ot build/signoff/rst_unit/report.json ]; then \
+	  echo "the slice's run ended after the unit's, whose check 'levels' read it unfinished"; \
+	  echo "signoff-order" >> $(SIGNOFF_FAILED); fi
+	$(MAKE) --no-print-directory own-checks LEVEL=rst_slice STAGE=final
+	$(MAKE) --no-print-directory own-checks LEVEL=rst_unit STAGE=final
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every step passed or is listed in signoff/pending"
 
 .PHONY: own-checks
 own-checks: check-level
