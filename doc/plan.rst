@@ -197,14 +197,21 @@ with 2 ps hold and 8 ps uncertainty, needs the data held 40 ps past the mean, wh
 Power
 -----
 
-Each slice has its own grid from M1 to M5, with its supply pins on M5 and straps over its memories. The top has M6 and M7
-straps down to the slices' M5 pins and an M8 and M9 mesh, with the unit's supply pins on M9.
+Each slice has its own grid from M1 to M5: rails on M1 and M2, and M5 straps of 0.216 um every 5.4 um that run on over
+its memories and are its supply pins. The top has M5 straps every 2.7 um in its strips and channels, M6 straps every
+5.4 um that run over the slices and take their M5 pins where they cross them, M7 pairs every 12.3 um in the bands
+between the reserved M7 tracks, and an M8 and M9 mesh, with the unit's supply pins on M9.
 
 The static IR-drop limit of 3% a rail is shared, since the drops of the two levels add: 1.5% inside a slice and 1.5%
 from the unit's pins to the slices' pins. Each 256x128 memory is taken at 4.0 mW and each 64x64 memory at 1.2 mW, so the
 memories of one slice draw 11.6 mW and those of the unit 92.8 mW. The unit's analysis loads each slice's supply pins with
 that slice's own workload power, cells and memories together, so the top mesh carries the whole unit's current (review
 case R15). An analysis that finds a slice without load is a failed run.
+
+Since the slices' pins are thin straps that the top reaches only where its M6 crosses them, the drop is also judged
+flat: the top's layout with every slice's own grid, cells and memories in place, each at its measured power. There
+the top's cells and the slices' pins are held to the top's 1.5%, and every cell of a slice to the whole 3%. The grid
+above was sized on that analysis (``runs/r21_power_grid.rst``).
 
 Scan
 ----
