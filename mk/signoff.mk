@@ -41,7 +41,7 @@ endef
 signoff:
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED) build/signoff/rst_slice/report.json build/signoff/rst_unit/report.json
 	signoff lock
-	$(MAKE) slice-final
+	$(MAKE) slice-final slice-abstract
 	$(MAKE) unit-final
 	{ $(SIGNOFF_RUN) signoff/rst_slice.toml $(SIGNOFF_ARGS) > build/signoff/rst_slice.out 2>&1 \
 	    || echo "signoff-rst_slice" >> $(SIGNOFF_FAILED); } & \
