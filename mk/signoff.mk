@@ -23,12 +23,11 @@ check-floorplan:
 # routed views. A failing step is noted and the rest still run; the target fails at the end if any failed. An own
 # check that fails counts as open while signoff/pending lists its key, as the command does for its own.
 #
-# The two runs go side by side: the unit's check 'levels' reads the slice's verdict when the unit's run ends, and
-# the slice's run (about 2.2 hours, most of it its RTL check on one core) ends first if the unit's (about 1.9 hours)
-# starts SIGNOFF_UNIT_DELAY seconds after it. Should the slice's run end last all the same, the target fails.
+# The runs go one after the other: the unit's check 'levels' wants the slice's run ended in PASS, and side by side
+# the slice's RTL check (24 GB) and the unit's run passed the machine's 47 GB, so that the kernel stopped the
+# slice's (run r24). The slice's run takes about 2.2 hours, the unit's 1.1 (r25, -j 8) to 1.8 (r20, -j 4).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FAILED := build/signoff/failed.txt
-SIGNOFF_UNIT_DELAY ?= 2400
 SIGNOFF_ARGS ?=
 
 # $(call own_check,key,command)
@@ -39,21 +38,13 @@ define own_check
 endef
 
 signoff:
-	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED) build/signoff/rst_slice/report.json build/signoff/rst_unit/report.json
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED)
 	signoff lock
 	$(MAKE) slice-final slice-abstract
-	$(MAKE) unit-final
-	{ $(SIGNOFF_RUN) signoff/rst_slice.toml $(SIGNOFF_ARGS) > build/signoff/rst_slice.out 2>&1 \
-	    || echo "signoff-rst_slice" >> $(SIGNOFF_FAILED); } & \
-	  sleep $(SIGNOFF_UNIT_DELAY); \
-	  $(SIGNOFF_RUN) signoff/rst_unit.toml $(SIGNOFF_ARGS) > build/signoff/rst_unit.out 2>&1 \
-	    || echo "signoff-rst_unit" >> $(SIGNOFF_FAILED); \
-	  wait
-	@tail -n 1 build/signoff/rst_slice.out build/signoff/rst_unit.out
-	@if [ ! build/signoff/rst_slice/report.json -ot build/signoff/rst_unit/report.json ]; then \
-	  echo "the slice's run ended after the unit's, whose check 'levels' read it unfinished"; \
-	  echo "signoff-order" >> $(SIGNOFF_FAILED); fi
+	$(SIGNOFF_RUN) signoff/rst_slice.toml $(SIGNOFF_ARGS) || echo "signoff-rst_slice" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks LEVEL=rst_slice STAGE=final
+	$(MAKE) unit-final
+	$(SIGNOFF_RUN) signoff/rst_unit.toml $(SIGNOFF_ARGS) || echo "signoff-rst_unit" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks LEVEL=rst_unit STAGE=final
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed or is listed in signoff/pending"
