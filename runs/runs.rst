@@ -33,6 +33,8 @@ r20    7         top       sign-off            +9.8      0        +8.2 FF   ..  
 r21    7         top       detailed route (6)  +9.6      0        +9.2 FF   ..        0 (3)  43,825      6,167
 r22    7         slice     detailed route (6)  +24.8     0        +11.4 FF  ..        0 (3)  38,904      5,871
 r23    7         top       detailed route (6)  +14.5     0        +8.6 FF   ..        0 (3)  42,896      6,066
+r24    7         slice     sign-off (7)        ..        ..       ..        ..        0      38,904      5,871
+r25    7         top       sign-off            +14.2     0        +8.8 FF   ..        2,577  42,896      6,066
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -44,6 +46,7 @@ r23    7         top       detailed route (6)  +14.5     0        +8.6 FF   ..  
     routes and 2,527 after it, all with free tracks; r16 and r17 give the incremental route's overflow.
 (6) Experiment builds for the power grid, each from r18/r19 with the changed levels rebuilt from the grid on;
     their drop figures are in ``r21_power_grid.rst``. r23 has the grid that is committed.
+(7) Stopped by the kernel for memory in its RTL check, after 26 checks had passed; ``r24_make_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -62,3 +65,4 @@ Records
 - ``r11_unit_route.rst``: slice utilization and scan bounds, and the top through clock tree, routing and GDS.
 - ``r19_signoff.rst``: the whole sign-off runs of both routed levels, and what they found.
 - ``r21_power_grid.rst``: the flat drop analysis, and the power grid sized on it.
+- ``r24_make_signoff.rst``: make signoff on a clean clone with the new grid: both levels' runs and the own checks.

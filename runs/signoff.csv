@@ -17,16 +17,16 @@ rst_slice,wire_length_um,237963
 rst_unit,bench_cycles,6600
 rst_unit,bench_slices,7
 rst_unit,bench_vertices_per_cycle,7
-rst_unit,cell_area_um2,6098.81
+rst_unit,cell_area_um2,6066.24
 rst_unit,core_area_um2,180482
 rst_unit,die_area_um2,182440
 rst_unit,excepted_endpoints,0
 rst_unit,exceptions,2
-rst_unit,hold_slack_ns,0.008226
+rst_unit,hold_slack_ns,0.008824
 rst_unit,period_ns,0.909
-rst_unit,power_mw,18.0808
-rst_unit,setup_slack_ns,0.009781
-rst_unit,synth_cells,28930
+rst_unit,power_mw,355.816
+rst_unit,setup_slack_ns,0.014208
+rst_unit,synth_cells,28829
 rst_unit,timed_endpoints,34272
 rst_unit,vertices_per_slice_cycle,1
-rst_unit,wire_length_um,981060
+rst_unit,wire_length_um,1.00985e+06
