@@ -28,10 +28,12 @@ What happened
    The analysis of the command read 2.85% / 3.01% at the slices' centre nodes, as on r23. It wrote its figures to
    ``runs/signoff.csv`` (``--record``); the unit's power figure now counts the seven slices (355.8 mW).
 
-   - drc: 2,547 M4.W.3 and 30 M4.S.2 markers, all inside the slices over their 256x128 memories: the M4 pads of
-     the vias from the 0.216 um slice straps onto the memories' M4 pins are 0.216 um wide and stand 24 nm from
-     their neighbours. The slice's own run r24 drew other windows and passed. The wider slice straps brought them;
-     r19 and r20, with 0.12 um straps, had none.
+   - drc: 2,547 M4.W.3 and 30 M4.S.2 markers, all inside the slices over their memories: the 96 nm tall M4 pads of
+     the vias from the 0.216 um slice straps onto the memories' 0.096 um M4 pins (via4_5_216_96_2_1_250_58, and
+     VIA45_1_2_58_58 as the wider straps redefine it) are an even multiple of M4's 24 nm (M4.W.3), and some stand
+     24 nm from their neighbours (M4.S.2). With 0.12 um straps the pads were 24 nm tall, and r19 and r20 had none.
+     The slice's own run r24 drew other windows and passed. add_pdn_connect -max_rows 1 on the memories' grid was
+     tried on a copy of this build: the pads stayed 96 nm tall (via4_5_216_96_1_1_250_58), so it is not committed.
    - levels: no run of the slice's own has judged this GDS, since r24 was stopped.
 
 The project's own checks (``make own-checks``, run by hand on the clone once r25 had its power report):
