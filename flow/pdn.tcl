@@ -24,6 +24,54 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_
 add_pdn_connect -grid macros -layers [list M4 $strap_layer]
 
 pdngen
+
+# M4 PADS OVER THE MEMORIES
+# Where a via meets a memory's 96 nm tall M4 supply pin, the grid generator draws the via's M4 pad over the pin's
+# whole height. M4's vertical widths must be odd multiples of its 24 nm minimum (ASAP7 design rule manual, M4.W.3),
+# and a 96 nm pad is not; the memories' own layouts draw no metal to hide it. Each such via is replaced at its
+# place by a copy with the same cuts and M5 pad whose M4 is one 24 nm bar over each row of cuts, inside the pin.
+proc trim_m4_pads {block} {
+  set count 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} { continue }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} { continue }
+        set m4 {}
+        set rows {}
+        foreach box [$via getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer eq "M4"} { set m4 $box }
+          if {$layer eq "V4"} { lappend rows [list [$box yMin] [$box yMax]] }
+        }
+        set rows [lsort -unique $rows]
+        if {$m4 eq "" || [llength $rows] == 0} { error "via [$via getName] has no M4 pad or no cuts" }
+        if {[llength $rows] == 1 && [lindex $rows 0] eq [list [$m4 yMin] [$m4 yMax]]} { continue }
+        set name "[$via getName]_m4rows"
+        set trimmed [$block findVia $name]
+        if {$trimmed eq "NULL"} {
+          set trimmed [odb::dbVia_create $block $name]
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M4"} { continue }
+            odb::dbBox_create $trimmed [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+          foreach row $rows {
+            odb::dbBox_create $trimmed [$m4 getTechLayer] [$m4 xMin] [lindex $row 0] [$m4 xMax] [lindex $row 1]
+          }
+        }
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $trimmed $x $y $shape
+        incr count
+      }
+    }
+  }
+  puts "trim_m4_pads: $count vias"
+}
+trim_m4_pads [ord::get_db_block]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
