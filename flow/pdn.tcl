@@ -72,6 +72,77 @@ proc trim_m4_pads {block} {
 }
 trim_m4_pads [ord::get_db_block]
 
+# VIAS BESIDE THE MEMORIES' SIGNAL PINS
+# A strap that crosses a memory's pin edge drops a via onto the end of each supply pin there, and its M4 pad then
+# lies 24 nm from the 24 nm signal pin beside that end, where M4 needs 40 nm end to end (M4.S.2: 30 markers in
+# the unit's drc check of the trimmed grid). Such a via is left out; the pin keeps the vias of the other straps
+# that cross it.
+proc macro_signal_pin_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { continue }
+    lassign [$inst getLocation] ox oy
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set orient [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} { continue }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M4"} { continue }
+          set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+          switch $orient {
+            R0 { set r [list [expr {$ox + $x1}] [expr {$oy + $y1}] [expr {$ox + $x2}] [expr {$oy + $y2}]] }
+            MY { set r [list [expr {$ox + $w - $x2}] [expr {$oy + $y1}] [expr {$ox + $w - $x1}] [expr {$oy + $y2}]] }
+            MX { set r [list [expr {$ox + $x1}] [expr {$oy + $h - $y2}] [expr {$ox + $x2}] [expr {$oy + $h - $y1}]] }
+            R180 { set r [list [expr {$ox + $w - $x2}] [expr {$oy + $h - $y2}] [expr {$ox + $w - $x1}] [expr {$oy + $h - $y1}]] }
+            default { error "macro [$inst getName] has orientation $orient, which the pin search does not take" }
+          }
+          lappend boxes $r
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc drop_vias_near_macro_pins {block end_space side_space} {
+  set pins [macro_signal_pin_boxes $block]
+  if {[llength $pins] == 0} { error "no signal pins found on the macros" }
+  set dropped 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} { continue }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} { continue }
+        lassign [$sbox getViaXY] x y
+        set near 0
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M4"} { continue }
+          set ax1 [expr {$x + [$box xMin]}]; set ax2 [expr {$x + [$box xMax]}]
+          set ay1 [expr {$y + [$box yMin]}]; set ay2 [expr {$y + [$box yMax]}]
+          foreach pin $pins {
+            lassign $pin bx1 by1 bx2 by2
+            set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+            set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+            if {($gap_y < 0 && $gap_x < $end_space) || ($gap_x < 0 && $gap_y < $side_space)} { set near 1; break }
+          }
+          if {$near} { break }
+        }
+        if {$near} {
+          odb::dbSBox_destroy $sbox
+          incr dropped
+        }
+      }
+    }
+  }
+  puts "drop_vias_near_macro_pins: $dropped vias"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+drop_vias_near_macro_pins [ord::get_db_block] [expr {round(0.040 * $dbu)}] [expr {round(0.024 * $dbu)}]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
