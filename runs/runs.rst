@@ -35,6 +35,10 @@ r22    7         slice     detailed route (6)  +24.8     0        +11.4 FF  ..  
 r23    7         top       detailed route (6)  +14.5     0        +8.6 FF   ..        0 (3)  42,896      6,066
 r24    7         slice     sign-off (7)        ..        ..       ..        ..        0      38,904      5,871
 r25    7         top       sign-off            +14.2     0        +8.8 FF   ..        2,577  42,896      6,066
+r26    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r27    7         top       DRC check (8)       ..        ..       ..        ..        30     42,896      6,066
+r28    7         top       DRC check (8)       +14.5     0        +8.6 FF   ..        0      42,896      6,066
+r29    7         top       IR check (8)        ..        ..       ..        ..        ..     42,896      6,066
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -47,6 +51,8 @@ r25    7         top       sign-off            +14.2     0        +8.8 FF   ..  
 (6) Experiment builds for the power grid, each from r18/r19 with the changed levels rebuilt from the grid on;
     their drop figures are in ``r21_power_grid.rst``. r23 has the grid that is committed.
 (7) Stopped by the kernel for memory in its RTL check, after 26 checks had passed; ``r24_make_signoff.rst``.
+(8) ``signoff run --only drc`` or ``--only ir`` on the unit, on experiment builds; ``r26_m4_pads.rst``. r28's slack is the
+    flow's report on that build.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -66,3 +72,5 @@ Records
 - ``r19_signoff.rst``: the whole sign-off runs of both routed levels, and what they found.
 - ``r21_power_grid.rst``: the flat drop analysis, and the power grid sized on it.
 - ``r24_make_signoff.rst``: make signoff on a clean clone with the new grid: both levels' runs and the own checks.
+- ``r26_m4_pads.rst``: the M4 pads over the memories, the slice's whole run on the trimmed pads, and the drop check
+  tried again.

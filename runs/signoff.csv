@@ -2,18 +2,18 @@ name,figure,value
 rst_slice,bench_cycles,6600
 rst_slice,bench_slices,7
 rst_slice,bench_vertices_per_cycle,7
-rst_slice,cell_area_um2,5928.77
+rst_slice,cell_area_um2,5871.37
 rst_slice,core_area_um2,17984.9
 rst_slice,die_area_um2,18569
 rst_slice,excepted_endpoints,0
 rst_slice,exceptions,2
-rst_slice,hold_slack_ns,0.009334
+rst_slice,hold_slack_ns,0.011074
 rst_slice,period_ns,0.909
-rst_slice,power_mw,48.1825
-rst_slice,setup_slack_ns,0.023463
+rst_slice,power_mw,48.1531
+rst_slice,setup_slack_ns,0.027889
 rst_slice,synth_cells,29107
 rst_slice,timed_endpoints,33180
-rst_slice,wire_length_um,237963
+rst_slice,wire_length_um,239376
 rst_unit,bench_cycles,6600
 rst_unit,bench_slices,7
 rst_unit,bench_vertices_per_cycle,7
