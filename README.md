@@ -14,7 +14,9 @@ grid was rebuilt so that the flat drop analysis meets the 3% rail budget (`runs/
 slice's whole sign-off run was stopped by the kernel for memory after 26 checks had passed (r24), and the unit's ended
 SIGNOFF FAIL (r25): DRC inside the slices over their 256x128 memories, where the wider slice straps' via pads break two
 M4 rules, and levels, since no slice run judged this GDS; both are listed in `signoff/pending` with the next step
-(`runs/r24_make_signoff.rst`). On the previous grid the slice's run ended SIGNOFF PASS (r19). The RTL is frozen at
+(`runs/r24_make_signoff.rst`). The via pads were then mended: the slice's whole run ended SIGNOFF PASS on the trimmed
+pads (r26), and the unit's drc check finds nothing after 33 vias a slice were left out (r28); no whole run of either
+level has judged that last layout yet, so levels stays pending (`runs/r26_m4_pads.rst`). The RTL is frozen at
 commit c75b727.
 
 ## Targets and results
