@@ -4,6 +4,15 @@ set mode $::env(SDC_MODE)
 read_db $build/$stage.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# The top's estimates are those that its placement repaired against, by the kit's extraction rules per
+# layer. The kit's average wire values read its long M6 and M7 wires as far slower (the worst path of
+# one placement at -132 ps against +52 ps).
+if {[info exists m8_resistance]} {
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  read_extraction_rules $platform/rcx_patterns.rules
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
@@ -17,7 +26,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}
 report_cell_usage -verbose > $reports/${stage}_cells.rpt
 
 # FIGURES
-# Utilization counts cells, taps and macros over the core, as sign-off does; cell counts leave taps out.
+# Utilization counts cells, taps, memories and slices over the core, as sign-off does. Cell counts
+# leave taps, memories and slices out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0

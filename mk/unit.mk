@@ -102,9 +102,9 @@ $(UNIT)/final.gds $(UNIT)/final.v $(UNIT)/final.spef: $(UNIT)/final.odb ;
 
 # REPORTS
 # The unit's own report script times with the estimates that its placement repaired against.
-$(UNIT)/reports/place_%_figures.txt: $(UNIT)/place.odb flow/unit_report.tcl
+$(UNIT)/reports/place_%_figures.txt: $(UNIT)/place.odb flow/report.tcl
 	$(call timed,$(unit_layout) REPORT_STAGE=place SDC_MODE=$* \
-	  $(call layout,flow/unit_report.tcl,$(UNIT)/logs/report_place_$*.log),$(UNIT)/logs/report_place_$*.log)
+	  $(call layout,flow/report.tcl,$(UNIT)/logs/report_place_$*.log),$(UNIT)/logs/report_place_$*.log)
 
 $(UNIT)/%.png: $(UNIT)/%.def flow/unit_picture.tcl
 	$(call timed,BUILD_DIR=$(UNIT) PICTURE_STAGE=$* LEF_FILES="$(UNIT_LEF_FILES)" QT_QPA_PLATFORM=offscreen \
