@@ -176,6 +176,7 @@ module rst_tb;
   int cycle;
   int errors;
   bit finishing;
+  bit stop_requested;
   bit corner_values;
   logic [63:0] value_salt;
   random_stream stim;
@@ -304,10 +305,16 @@ module rst_tb;
     end
     $display("BENCH ERROR cycle %0d: %s", cycle, message);
     if (errors >= ERROR_LIMIT) begin
-      dump_state();
-      finish_run();
+      stop_requested = 1'b1;
     end
   endfunction
+
+  // The run stops from this one process. Called inside every check, the dump and summary were copied into
+  // each of them by the simulator's compiler, and the bench took half an hour to build.
+  always @(posedge stop_requested) begin
+    dump_state();
+    finish_run();
+  end
 
   function automatic void dump_state();
     $display("STATE cycle %0d: ingress queue %0d, in_valid %b in_ready %b, memory pending %0d, outstanding %0d",
@@ -1238,8 +1245,7 @@ module rst_tb;
 
     if (cycle >= max_cycles) begin
       report_error($sformatf("watchdog: run reached %0d cycles", max_cycles));
-      dump_state();
-      finish_run();
+      stop_requested = 1'b1;
     end
   end
 
@@ -1342,8 +1348,7 @@ module rst_tb;
     // progress watchdog
     if (work_outstanding() && cycle - progress_cycle > STUCK_CYCLES) begin
       report_error($sformatf("watchdog: no transfer on any port for %0d cycles with work outstanding", STUCK_CYCLES));
-      dump_state();
-      finish_run();
+      stop_requested = 1'b1;
     end
   endfunction
 
