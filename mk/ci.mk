@@ -1,9 +1,13 @@
-.PHONY: ci
+.PHONY: ci ci-layout
 
+# The function checks of both levels and the layout steps run side by side, each with its own output.
 # Each step stops the run when it fails; a sign-off verdict of OPEN or PARTIAL passes.
-# The unit's early run times the paths through the slice, so every corner of the slice's views is built first.
 ci:
-	$(MAKE) signoff-design-bench
+	$(MAKE) -j 3 --output-sync=target signoff-design-bench-rst_slice signoff-design-bench-rst_unit ci-layout
+	@echo "ci: 8 passed, 0 failed"
+
+# The unit's early run times the paths through the slice, so every corner of the slice's views is built first.
+ci-layout:
 	$(MAKE) slice-place
 	$(MAKE) equivalence-slice
 	$(MAKE) slice-abstract
@@ -11,4 +15,3 @@ ci:
 	$(MAKE) unit-place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
-	@echo "ci: 8 passed, 0 failed"

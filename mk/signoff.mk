@@ -4,10 +4,12 @@ SIGNOFF_JOBS := 4
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 
 # CONSTRAINTS, SOURCES AND BENCH
-# Coverage and mutants run from the first landing whose bench passes.
-signoff-design-bench:
-	$(SIGNOFF_RUN) signoff/rst_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/rst_slice.ci
-	$(SIGNOFF_RUN) signoff/rst_unit.toml --only lock,design,bench,coverage,mutants --out build/signoff/rst_unit.ci
+# Coverage and mutants run from the first landing whose bench passes. The two levels can run side by side.
+.PHONY: signoff-design-bench-rst_slice signoff-design-bench-rst_unit
+signoff-design-bench: signoff-design-bench-rst_slice signoff-design-bench-rst_unit
+
+signoff-design-bench-rst_slice signoff-design-bench-rst_unit: signoff-design-bench-%:
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
 # The slice is judged on its placed layout, the unit on its synthesized netlist.
 signoff-early:
