@@ -143,7 +143,10 @@ been filled and not yet transformed. The queue has eight entries, so the search 
 Memory requests and fills
 -------------------------
 
-A vertex that misses in its slice's cache is fetched from memory.
+A vertex that misses in its slice's cache is fetched from memory. The top takes the slices' misses one at a time in
+round-robin order. After a miss of slice ``s``, whether it makes a request or merges, the next is taken from the
+lowest-numbered slice above ``s`` that has a miss waiting, or else from the lowest-numbered slice that has one, and after
+reset the search starts at slice 0.
 
 ==============================  ==============================================================
 Field                           Description
@@ -173,6 +176,10 @@ processed: no setup in flight, no packet parked, every slice idle (input queue, 
 and result buffer empty), every dispatch credit returned, no miss outstanding at the top, no fill in the broadcast stages and three cycles since
 the last one left them, so that no fill of the old base can still reach a slice. Results already in the top's result
 buffers may still be waiting for ``res_ready``. The configuration then takes effect in one cycle.
+
+Counted at the ports, a fill sampled at edge ``N`` spends one cycle in the fill register at the memory port and leaves the
+second broadcast stage at edge ``N + 3``. If that fill is the last condition met, the configuration leaves decode at edge
+``N + 8``, and the packet behind it is decoded as one accepted at that edge.
 
 - With write base set, the vertex-buffer base is replaced. Every request made after it carries the new base.
 - With invalidate set, every slice clears all the valid bits of its cache.

@@ -8,6 +8,7 @@ module rst_tb;
   localparam int SEEN = 0;
   localparam int RESET_QUIET_EDGE = 2;
   localparam int MAX_VERTICES = 24;
+  localparam int HIT_LATENCY = 13;
   localparam int HIT_LATENCY_LIMIT = 14;
   localparam int SETUP_LATENCY_LIMIT = 32;
   localparam int READY_DEADLINE = 8;
@@ -35,16 +36,27 @@ module rst_tb;
   localparam logic [31:0] ARITHMETIC_WINDOW = 32'h0300_0000;
   localparam logic [31:0] PROTOCOL_WINDOW = 32'h0500_0000;
   localparam logic [31:0] PARTITION_WINDOW = 32'h0600_0000;
+  localparam logic [31:0] ORDER_WINDOW = 32'h0700_0000;
+  // A fill counts as the last thing a configuration waits for when no result, request or setup has moved for this
+  // many edges before it and no leaf test ahead of the configuration is open.
+  localparam int FILL_ALONE_QUIET = 64;
+  // Request order: leaf tests of this many triangles, a memory port held this long and fills held back this long, so
+  // that all the merge table's requests leave while every slice has misses waiting.
+  localparam int ORDER_TRIANGLES = 3;
+  localparam int ORDER_STALL = 32;
+  localparam int ORDER_FILL_DELAY = 200;
   // A configuration behind a slice's last vertex takes effect only once that vertex has left the slice, and the leaf
   // test behind it is then decoded, dispatched and looked up: its first vertex reaches the lane at least this many
   // edges after the last vertex ahead of the configuration (from the slice latency and the top's three stages). The
   // upper limit is the bench's own allowance for the idle report, the settling and the barrier register.
   localparam int BARRIER_GAP_MIN = 13;
   localparam int BARRIER_GAP_MAX = 24;
-  // A fill sampled at edge N leaves the two broadcast stages at N + 2 at the earliest, the configuration waits three
-  // cycles more and takes effect one cycle later, and the leaf test behind it then reaches the lane 13 edges after
-  // that, as one accepted at that edge.
-  localparam int FILL_BARRIER_GAP_MIN = 2 + 3 + 1 + 13;
+  // A configuration whose last condition is a fill sampled at edge N leaves decode at edge N + 8, and a leaf test of
+  // hits behind it then reaches the lane as one accepted at that edge. The fill leaves the second broadcast stage at
+  // N + 3, the three cycles end at N + 6, the conditions are sampled at N + 7 and the configuration takes effect one
+  // cycle later. Any other last condition makes the gap longer.
+  localparam int FILL_BARRIER_TAKEN = 3 + 3 + 1 + 1;
+  localparam int FILL_BARRIER_GAP = FILL_BARRIER_TAKEN + HIT_LATENCY;
 
   // RANDOM STREAMS
   class random_stream;
@@ -285,6 +297,8 @@ module rst_tb;
   int arithmetic_sums;
   int arithmetic_misses;
   int partition_passes;
+  int barrier_exact;
+  int order_requests;
 
   // DIRECTED CHECK STATE
   logic [95:0] vertex_override [logic [31:0]];
@@ -295,6 +309,14 @@ module rst_tb;
   int last_fill_cycle;
   int watch_ray;
   int watch_gap;
+  bit watch_fill_alone;
+  int watch_fill_cycle;
+  bit last_fill_alone;
+  int last_result_cycle;
+  int last_request_cycle;
+  int last_config_packet;
+  bit request_logging;
+  logic [31:0] request_log [$];
 
   // ERRORS
   function automatic void report_error(string message);
@@ -346,6 +368,8 @@ module rst_tb;
     $display("SUMMARY arithmetic: %0d products placed next to a rounding point, %0d differences at a chosen depth, %0d operands left random",
              arithmetic_products, arithmetic_sums, arithmetic_misses);
     $display("SUMMARY cache partitions: %0d passes", partition_passes);
+    $display("SUMMARY miss merge: %0d requests checked in round-robin order; configurations behind a lone fill %0d",
+             order_requests, barrier_exact);
     for (int value = 0; value < 32; value++) begin
       if (latency_histogram[value] > 0) begin
         $display("SUMMARY hit latency: %0d vertices on the port from edge E+%0d+k", latency_histogram[value], value);
@@ -630,6 +654,7 @@ module rst_tb;
 
   function automatic void accept_config(logic [31:0] base, bit write_base, bit invalidate);
     configs_accepted = configs_accepted + 1;
+    last_config_packet = packets_accepted;
     if (write_base) begin
       current_base = base;
     end
@@ -899,8 +924,11 @@ module rst_tb;
     if (slice == probe_slice) begin
       probe_cycles.push_back(cycle);
     end
+    last_result_cycle = cycle;
     if (slot == watch_ray % SLOTS && slice == watch_ray / SLOTS && triangle == 0 && corner == 0 && watch_gap < 0) begin
       watch_gap = cycle - last_fill_cycle;
+      watch_fill_alone = last_fill_alone;
+      watch_fill_cycle = last_fill_cycle;
     end
     if (corner == 3) begin
       report_error($sformatf("slice %0d: result with corner 3 (slot %0d triangle %0d leaf number %0d)", slice, slot, triangle,
@@ -1045,6 +1073,9 @@ module rst_tb;
     index = data[31:0];
     last_touch[index] = cycle;
     requests_total = requests_total + 1;
+    if (request_logging) begin
+      request_log.push_back(index);
+    end
     if (index - NAMELESS_WINDOW < 32'(NAMELESS_SPAN)) begin
       report_error($sformatf("request for index %h, which only leaf tests without a slice name", index));
     end
@@ -1081,6 +1112,18 @@ module rst_tb;
       request.due = cycle + bus.range(fill_delay_min, fill_delay_max);
     end
     memory_pending.push_back(request);
+    last_request_cycle = cycle;
+  endfunction
+
+  function automatic bit open_ahead_of_config();
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (slice_model[s].open[i]) begin
+        if (slice_model[s].open[i].packet_number < last_config_packet) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void take_fill(logic [FILL_WIDTH-1:0] data);
@@ -1093,6 +1136,9 @@ module rst_tb;
     end
     fills_total = fills_total + 1;
     last_touch[index] = cycle;
+    last_fill_alone = in_flight.exists(index) && outstanding_requests == 1 && memory_pending.size() == 0 &&
+                      cycle - last_result_cycle > FILL_ALONE_QUIET && cycle - last_request_cycle > FILL_ALONE_QUIET &&
+                      cycle - last_setup_cycle > FILL_ALONE_QUIET && !open_ahead_of_config();
     if (in_flight.exists(index)) begin
       in_flight[index] = in_flight[index] - 1;
       if (in_flight[index] == 0) begin
@@ -2217,14 +2263,20 @@ module rst_tb;
   // slice-1 ray comes back. The slice-0 request for that index, offered before its fill reached the slice, may then
   // be sent after the fill (the interface document allows this), and memory answers it a second time. The ray must
   // get its vertex once, and a later lookup must hit. A configuration queued behind the round waits for its last
-  // fill, and the leaf test behind that must not reach the lane before the barrier rule allows.
+  // fill, and the leaf test behind that must not reach the lane before the barrier rule allows. Where that fill is
+  // the only thing left and the leaf test already waits behind the configuration, it must arrive at exactly that edge.
   task automatic filled_request_kept(int rounds);
     logic [31:0] index;
     logic [31:0] other;
     int resent;
     int gap_least;
+    int gap_most;
+    int exact;
+    int late_accept;
     resent = 0;
     gap_least = 1000000;
+    gap_most = 0;
+    exact = 0;
     for (int round = 0; round < rounds; round++) begin
       index = PROTOCOL_WINDOW + 32'h0010_0000 + 32'(round) * 32'h0000_1000 + 32'h0000_0100;
       other = index + 32'h0000_0040;
@@ -2262,17 +2314,30 @@ module rst_tb;
       watch_ray = LATE_RAY;
       watch_gap = -1;
       issue_leaf(LATE_RAY, index - 32'd1, 1);
+      while (ingress_queue.size() > 0) begin
+        @(negedge clk);
+      end
+      late_accept = cycle;
       wait_quiet();
       watch_ray = -1;
+
+      // The leaf test behind looks up the indices that the slice-0 leaf test of the round filled last, so it hits.
       if (watch_gap < 0) begin
         report_error("bench: no vertex of the leaf test behind the configuration was seen");
       end
-      else begin
+      else if (watch_fill_alone && late_accept <= watch_fill_cycle && slice_model[0].ready_low_cycle < late_accept) begin
+        exact = exact + 1;
+        barrier_exact = barrier_exact + 1;
         gap_least = watch_gap < gap_least ? watch_gap : gap_least;
-        if (watch_gap < FILL_BARRIER_GAP_MIN) begin
-          report_error($sformatf("barrier: the first vertex behind a configuration reached the lane %0d edges after the last fill, at least %0d required",
-                                 watch_gap, FILL_BARRIER_GAP_MIN));
+        gap_most = watch_gap > gap_most ? watch_gap : gap_most;
+        if (watch_gap != FILL_BARRIER_GAP) begin
+          report_error($sformatf("barrier: with a fill at edge N the last condition, the first vertex behind the configuration reached the lane at edge N+%0d, required N+%0d",
+                                 watch_gap, FILL_BARRIER_GAP));
         end
+      end
+      else if (watch_gap < FILL_BARRIER_GAP) begin
+        report_error($sformatf("barrier: the first vertex behind a configuration reached the lane %0d edges after the last fill, at least %0d required",
+                               watch_gap, FILL_BARRIER_GAP));
       end
 
       expect_resident(LATE_RAY, index - 32'd1, "request kept after its fill");
@@ -2281,8 +2346,12 @@ module rst_tb;
       end
     end
     $display("NOTE protocol: request kept after its fill, index requested again in %0d of %0d rounds", resent, rounds);
-    $display("NOTE protocol: configuration behind the last fill, first vertex behind it at least %0d edges after that fill",
-             gap_least);
+    $display("NOTE protocol: configuration behind a lone fill in %0d of %0d rounds, first vertex behind it %0d to %0d edges after that fill",
+             exact, rounds, exact > 0 ? gap_least : 0, gap_most);
+    if (2 * exact < rounds) begin
+      report_error($sformatf("bench: the fill was the last condition of the configuration in only %0d of %0d rounds", exact,
+                             rounds));
+    end
   endtask
 
   task automatic protocol_cases();
@@ -2297,6 +2366,64 @@ module rst_tb;
     wait_quiet();
     fill_meets_miss(32);
     filled_request_kept(6);
+  endtask
+
+  // MISS MERGE ORDER
+  // Every slice gets a leaf test of cold indices that only it uses, dispatched in slice order from a rotating start,
+  // while mreq_ready is held low. The misses then reach the top in that order and pile up, and the merge table's
+  // requests leave before memory answers any of them, so they must follow the slices round robin from the start.
+  task automatic request_order(int rounds);
+    int start;
+    int slice;
+    int got;
+    int fills_before;
+    logic [31:0] first;
+    for (int round = 0; round < rounds; round++) begin
+      wait_quiet();
+      start = (3 * round) % SLICES;
+      fills_before = fills_total;
+      mreq_ready_percent = 0;
+      request_log.delete();
+      request_logging = 1'b1;
+      for (int i = 0; i < SLICES; i++) begin
+        slice = (start + i) % SLICES;
+        first = ORDER_WINDOW + 32'(round) * 32'h0000_1000 + 32'(slice) * 32'h0000_0100;
+        for (int k = 0; k < 3 * ORDER_TRIANGLES; k++) begin
+          slow_delay[first + 32'(k)] = ORDER_FILL_DELAY;
+        end
+        issue_leaf(make_ray(slice, 0), first, ORDER_TRIANGLES);
+      end
+      while (ingress_queue.size() > 0 || in_valid) begin
+        @(negedge clk);
+      end
+      wait_cycles(ORDER_STALL);
+      mreq_ready_percent = 100;
+      while (request_log.size() < MERGE_TABLE_DEPTH) begin
+        @(negedge clk);
+      end
+      request_logging = 1'b0;
+      if (fills_total != fills_before) begin
+        report_error($sformatf("bench: a fill came back before the merge table's requests of order round %0d had left", round));
+      end
+      for (int i = 0; i < SLICES; i++) begin
+        first = ORDER_WINDOW + 32'(round) * 32'h0000_1000 + 32'(i) * 32'h0000_0100;
+        for (int k = 0; k < 3 * ORDER_TRIANGLES; k++) begin
+          slow_delay.delete(first + 32'(k));
+        end
+      end
+
+      // the slice is the index's bits [11:8]
+      for (int j = 0; j < MERGE_TABLE_DEPTH; j++) begin
+        got = int'(request_log[j][11:8]);
+        order_requests = order_requests + 1;
+        if (got != (start + j) % SLICES) begin
+          report_error($sformatf("miss merge: request %0d of round %0d (index %h) is of slice %0d, round robin from slice %0d gives slice %0d",
+                                 j, round, request_log[j], got, start, (start + j) % SLICES));
+          break;
+        end
+      end
+    end
+    wait_quiet();
   endtask
 
   // RAY WRITES AND READS OF ONE SLOT
@@ -2401,6 +2528,9 @@ module rst_tb;
       end
       wait_quiet();
     end
+
+    // misses of every slice at once
+    request_order(4);
 
     // fast fills: refetches while a fill is being written, merged misses meeting their fill
     fill_delay_min = 1;
@@ -2939,11 +3069,20 @@ module rst_tb;
     arithmetic_sums = 0;
     arithmetic_misses = 0;
     partition_passes = 0;
+    barrier_exact = 0;
+    order_requests = 0;
     forced_hit_slice = -1;
     probe_slice = -1;
     watch_ray = -1;
     watch_gap = -1;
+    watch_fill_alone = 1'b0;
+    watch_fill_cycle = -1000000;
     last_fill_cycle = -1000000;
+    last_fill_alone = 1'b0;
+    last_result_cycle = -1000000;
+    last_request_cycle = -1000000;
+    last_config_packet = 0;
+    request_logging = 1'b0;
     for (int value = 0; value < 32; value++) begin
       latency_histogram[value] = 0;
     end
