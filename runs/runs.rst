@@ -39,6 +39,10 @@ r26    7         slice     sign-off            +27.9     0        +11.1 FF  ..  
 r27    7         top       DRC check (8)       ..        ..       ..        ..        30     42,896      6,066
 r28    7         top       DRC check (8)       +14.5     0        +8.6 FF   ..        0      42,896      6,066
 r29    7         top       IR check (8)        ..        ..       ..        ..        ..     42,896      6,066
+r30    7         slice     sign-off (9)        ..        ..       ..        ..        ..     38,904      5,871
+r31    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r32    7         top       sign-off (10)       ..        ..       ..        ..        ..     42,896      6,066
+r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -53,6 +57,9 @@ r29    7         top       IR check (8)        ..        ..       ..        ..  
 (7) Stopped by the kernel for memory in its RTL check, after 26 checks had passed; ``r24_make_signoff.rst``.
 (8) ``signoff run --only drc`` or ``--only ir`` on the unit, on experiment builds; ``r26_m4_pads.rst``. r28's slack is the
     flow's report on that build.
+(9) Stopped by hand after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
+    ``r31_make_signoff.rst``.
+(10) Started beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst`` gives its state.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -74,3 +81,5 @@ Records
 - ``r24_make_signoff.rst``: make signoff on a clean clone with the new grid: both levels' runs and the own checks.
 - ``r26_m4_pads.rst``: the M4 pads over the memories, the slice's whole run on the trimmed pads, and the drop check
   tried again.
+- ``r31_make_signoff.rst``: make signoff on a clean clone of the current layout, the bench build time, and the CI
+  run on the bench with the new barrier and round-robin checks.

@@ -1,0 +1,71 @@
+Runs r30 to r33: make signoff on the current layout, and a bench that builds in minutes
+=========================================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` was started on a clean clone of commit 6eba3b8 (the grid with the trimmed M4
+pads and without the vias beside the memories' signal pins), with ``build/`` empty. Both levels rebuilt to GDS in a
+few minutes with the same figures as before: slice +24.8 ps at SS and +11.4 ps at FF, 38,904 cells; top +14.5 ps and
++8.6 ps, 42,896 cells.
+
+The bench build
+---------------
+
+The slice's whole run (r30) was still building its bench 24 minutes after it started. The bench's main process had
+become one C++ function of 424,000 lines in a 41 MB file, which the compiler takes on one core. Every check of the
+bench called the error report, and the error report held the state dump and the run's summary, so each call was
+compiled as a copy of both. Counted in that file, the state dump's variables appeared 58,788 times.
+
+The fix (277f873) raises a flag when the error limit or a watchdog is reached, and one process dumps the state and
+ends the run. The bench behaves the same: all twelve runs pass with the same cycle counts, and a run cut short by
+``+max_cycles=500`` still ends BENCH FAIL with the state dump.
+
+===========================================  ============  ============
+Bench build at the command's settings        Before        After
+===========================================  ============  ============
+Largest generated file                       41 MB         8 MB
+Main process, lines of C++                   424,281       111,393
+Build (-O1, four jobs)                       24 min (1)    212 s
+===========================================  ============  ============
+
+(1) Inside r30, beside the run's other checks. The 212 s were measured alone.
+
+r30 was stopped by hand after 68 minutes and the clone brought to 277f873. The same layout rebuilt.
+
+The slice (r31)
+---------------
+
+The slice's whole run ended SIGNOFF PASS, 27 checks, in about three hours (18:48 to 21:49 by the clock of the
+machine), of which the RTL check's random-cycle comparison took the last two. The figures equal those of r26 and
+``runs/signoff.csv`` was left unchanged by ``--record``.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3020 s
+    PASS  gatesim      24 of 24 items passed, 3347 s
+    PASS  mutants      2 of 2 items passed, 3454 s
+    SIGNOFF PASS rst_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +27.9 ps at SS, hold +11.1 ps at FF, 48.15 mW, drop 0.88%, no DRC violation, skew 18.8 ps, latency 216.9 ps.
+
+The unit (r32)
+--------------
+
+The unit's whole run was started by hand at eight jobs once r31 had passed, beside the slice's own checks, since
+``make signoff`` runs them one after the other. Its state is given below.
+
+The function checks on the new bench (r33)
+------------------------------------------
+
+The bench then gained an exact check of the configuration barrier behind a lone fill and a check of the miss merge's
+round-robin order (0be081d). ``.ci/run`` on a clean clone of b45453e passed in 1,666 s, beside the slice's whole run
+r31 on four cores. The function checks of that run:
+
+======  ===============  =====================  =========================
+Level   Coverage         Mutants, all           Mutants, control logic
+======  ===============  =====================  =========================
+slice   99.4% / 99.3%    29 of 30               20 of 20
+unit    99.7% / 99.6%    29 of 30               19 of 20
+======  ===============  =====================  =========================
+
+The unit caught 27 of 30 on the previous bench. Its survivors are the ray table's register-file write clock,
+inverted (as in the slice), and a slice's registered reset stuck released in its queue head's ray-write condition,
+which the README lists with their reasons.

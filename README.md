@@ -9,15 +9,11 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: neither level is signed off on the current layout.** Both levels are routed to GDS at full size. The power
-grid was rebuilt so that the flat drop analysis meets the 3% rail budget (`runs/r21_power_grid.rst`). On it, the
-slice's whole sign-off run was stopped by the kernel for memory after 26 checks had passed (r24), and the unit's ended
-SIGNOFF FAIL (r25): DRC inside the slices over their 256x128 memories, where the wider slice straps' via pads break two
-M4 rules, and levels, since no slice run judged this GDS; both are listed in `signoff/pending` with the next step
-(`runs/r24_make_signoff.rst`). The via pads were then mended: the slice's whole run ended SIGNOFF PASS on the trimmed
-pads (r26), and the unit's drc check finds nothing after 33 vias a slice were left out (r28); no whole run of either
-level has judged that last layout yet, so levels stays pending (`runs/r26_m4_pads.rst`). The RTL is frozen at
-commit c75b727.
+**Status: the slice is signed off on the current layout; the unit is not yet.** Both levels are routed to GDS at
+full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31, `runs/r31_make_signoff.rst`).
+The unit's last whole run (r25) failed on DRC over the slices' memories, since mended (r28), and on levels, which
+needs the slice's run on the current GDS: r31 is that run, and the unit's whole run on it is r32. The unit's drop
+analysis in the sign-off command stays open as a tool item. The RTL is frozen at commit c75b727.
 
 ## Targets and results
 
@@ -36,11 +32,11 @@ commit c75b727.
 | Skew | 80 ps a level, 100 ps flat | slices 49.8 to 53.4 ps, top 67.8 ps, flat 96.0 ps | r23, clock check |
 | Hold buffers | under 10% of cell area, flat | 7.01% (slice alone 7.74%) | r22, r23 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
-| Slice sign-off | SIGNOFF PASS | stopped by the kernel for memory after 26 checks passed (rtl, levels, goals, faults, record not run); SIGNOFF PASS on the previous grid | r24, r19 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
 | Unit sign-off | SIGNOFF PASS | FAIL: 26 checks pass; drc and levels fail, ir open (tool item); setup +14.2 ps, hold +8.8 ps | r25 |
 | Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r25, flat drop |
-| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r19, r25 |
-| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 27 / 30 and 19 / 20 | r19, r25 |
+| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33 |
+| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33 |
 
 The flat figures come from the project's own checks (`make check-flat-timing` and `make check-clocks` with
 `LEVEL=rst_unit STAGE=final`, and `make check-flat-ir`), which time both levels' routed netlists flat with each
@@ -60,16 +56,37 @@ specification's slice utilization: the slice is 133.542 x 139.050 um (core 131.3
 and the unit is 608.742 x 299.700 um (2.03:1). After freeze an RTL change needs a reason from a report, a review
 finding or a failing test.
 
+## Open items
+
+These are known and not yet mended. The pending rows of the sign-off command stand in `signoff/pending`.
+
+- The unit's drop analysis in the sign-off command cannot judge the design (`rst_unit:ir`, above). The flat drop
+  analysis stands in.
+- Mutants that the bench does not catch (r33):
+
+  | Level | Mutant | Why no run sees it |
+  |---|---|---|
+  | slice, unit | the ray table's register-file write clock inverted | a write on the falling edge is invisible to a zero-delay simulation, since the design never reads and writes one address at one edge |
+  | unit | a slice's registered reset stuck released in its queue head's ray-write condition | it acts only in the cycle between the registered reset falling and the input queue clearing, on a ray whose data the interface leaves unspecified after reset; whether the early pop can return a credit that the top counts has not been worked out, and no test aims at that cycle |
+
+- Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
+  edges (it measures 16), because the interface does not give the delay of a slice's idle report. The check of the
+  miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
+  after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
+  the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
+- The CI run (28 minutes in r33) is above the 20 minutes aimed at. The unit's mutant check is most of it.
+
 ## Building
 
 The tools needed are the synthesis, layout, equivalence and simulation tools named in `tools/README.rst`, OpenROAD,
 Verilator, KLayout, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the machine's `signoff` command, which is the
 project's sign-off. Only SIGNOFF PASS is signed off.
 
-- `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks on
-  both levels, the slice flow to GDS, the equivalence proof of the placed slice, the slice's timing views, the top
-  through placement, the early sign-off of both levels and the floorplan check. `.ci/run` installs what it needs and
-  calls it.
+- `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks of
+  both levels side by side with the layout steps: the slice flow to GDS, the equivalence proof of the placed slice,
+  the slice's timing views, the top through placement, the early sign-off of both levels and the floorplan check.
+  `.ci/run` installs what it needs and calls it. It took 28 minutes on a clean clone here (r33), most of it in the
+  unit's mutant check, while a whole sign-off run used four of the machine's cores.
 - `make bench` runs the twelve bench runs in Verilator, `make bench-four-state` in the four-state simulator.
 - `make model` runs the protocol models (outside CI, about ten minutes, Debian package `rumur`).
 - `make slice-final unit-final` builds both levels to GDS; `make handoff` collects the hand-off views (GDS, LEF,
