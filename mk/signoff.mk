@@ -8,6 +8,8 @@ SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 .PHONY: signoff-design-bench-rst_slice signoff-design-bench-rst_unit
 signoff-design-bench: signoff-design-bench-rst_slice signoff-design-bench-rst_unit
 
+# The unit's mutant check is the longest step of CI, so its run gets eight jobs.
+signoff-design-bench-rst_unit: SIGNOFF_JOBS := 8
 signoff-design-bench-rst_slice signoff-design-bench-rst_unit: signoff-design-bench-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
