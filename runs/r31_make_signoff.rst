@@ -46,6 +46,11 @@ machine), of which the RTL check's random-cycle comparison took the last two. Th
 
 Setup +27.9 ps at SS, hold +11.1 ps at FF, 48.15 mW, drop 0.88%, no DRC violation, skew 18.8 ps, latency 216.9 ps.
 
+The slice's own checks (``make own-checks LEVEL=rst_slice STAGE=final``) all passed on the clone: floorplan (25
+items), scan (4 chains, 7,952 flops), reset-x (every control output known from edge 2), SLVT 7.7% of 38,904 cells,
+hold buffers 7.74% of the cell area, insertion delay 225.2 ps and skew 31.7 ps, and flat timing in both modes at
+both corners with no negative slack.
+
 The unit (r32)
 --------------
 
@@ -66,6 +71,8 @@ slice   99.4% / 99.3%    29 of 30               20 of 20
 unit    99.7% / 99.6%    29 of 30               19 of 20
 ======  ===============  =====================  =========================
 
-The unit caught 27 of 30 on the previous bench. Its survivors are the ray table's register-file write clock,
+The unit caught 27 of 30 on the previous bench. r34 is the same on a clean clone of 72f33b1, with the unit's function
+checks at eight jobs and the whole run started at the lowest priority beside r32: 1,576 s, the same figures, the
+unit's mutant check 1,572 s of it. Its survivors are the ray table's register-file write clock,
 inverted (as in the slice), and a slice's registered reset stuck released in its queue head's ray-write condition,
 which the README lists with their reasons.

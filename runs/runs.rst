@@ -43,6 +43,7 @@ r30    7         slice     sign-off (9)        ..        ..       ..        ..  
 r31    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
 r32    7         top       sign-off (10)       ..        ..       ..        ..        ..     42,896      6,066
 r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
+r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.

@@ -74,7 +74,7 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
   after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
   the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
-- The CI run (28 minutes in r33) is above the 20 minutes aimed at. The unit's mutant check is most of it.
+- The CI run (26 to 28 minutes in r33 and r34) is above the 20 minutes aimed at. The unit's mutant check is most of it.
 
 ## Building
 
@@ -85,8 +85,8 @@ project's sign-off. Only SIGNOFF PASS is signed off.
 - `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks of
   both levels side by side with the layout steps: the slice flow to GDS, the equivalence proof of the placed slice,
   the slice's timing views, the top through placement, the early sign-off of both levels and the floorplan check.
-  `.ci/run` installs what it needs and calls it. It took 28 minutes on a clean clone here (r33), most of it in the
-  unit's mutant check, while a whole sign-off run used four of the machine's cores.
+  `.ci/run` installs what it needs and calls it. It took 26 to 28 minutes on a clean clone here (r33, r34), most of it in the
+  unit's mutant check, while a whole sign-off run used four to eight of the machine's cores.
 - `make bench` runs the twelve bench runs in Verilator, `make bench-four-state` in the four-state simulator.
 - `make model` runs the protocol models (outside CI, about ten minutes, Debian package `rumur`).
 - `make slice-final unit-final` builds both levels to GDS; `make handoff` collects the hand-off views (GDS, LEF,
