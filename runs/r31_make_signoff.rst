@@ -55,7 +55,21 @@ The unit (r32)
 --------------
 
 The unit's whole run was started by hand at eight jobs once r31 had passed, beside the slice's own checks, since
-``make signoff`` runs them one after the other. Its state is given below.
+``make signoff`` runs them one after the other. It ended after 4,630 s with 27 checks passed, ir open (the tool
+item) and one failure:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4630 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rst_unit:levels: remove the row
+    SIGNOFF FAIL rst_unit (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's pass was read, so the pending row of levels is removed; with it gone, the same layout reads SIGNOFF OPEN
+on the tool item alone (not run again). Setup +14.2 ps at SS, hold +8.8 ps at FF, 42,896 cells, 355.8 mW, top skew
+35.2 ps, latency 428.5 ps, no DRC violation in 366 windows, and the drop of the tool item at 3.01% as before. The
+figures equal those of ``runs/signoff.csv``. This run's bench was that of 277f873 (unit mutants 27 of 30). The unit's
+own checks, the flat drop analysis among them, were not run on this layout before these records were written.
 
 The function checks on the new bench (r33)
 ------------------------------------------

@@ -41,7 +41,7 @@ r28    7         top       DRC check (8)       +14.5     0        +8.6 FF   ..  
 r29    7         top       IR check (8)        ..        ..       ..        ..        ..     42,896      6,066
 r30    7         slice     sign-off (9)        ..        ..       ..        ..        ..     38,904      5,871
 r31    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
-r32    7         top       sign-off (10)       ..        ..       ..        ..        ..     42,896      6,066
+r32    7         top       sign-off (10)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
 r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
@@ -60,7 +60,7 @@ r34    7         both      function checks     ..        ..       ..        ..  
     flow's report on that build.
 (9) Stopped by hand after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
     ``r31_make_signoff.rst``.
-(10) Started beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst`` gives its state.
+(10) Started by hand at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing

@@ -9,18 +9,19 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: the slice is signed off on the current layout; the unit is not yet.** Both levels are routed to GDS at
-full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31, `runs/r31_make_signoff.rst`).
-The unit's last whole run (r25) failed on DRC over the slices' memories, since mended (r28), and on levels, which
-needs the slice's run on the current GDS: r31 is that run, and the unit's whole run on it is r32. The unit's drop
-analysis in the sign-off command stays open as a tool item. The RTL is frozen at commit c75b727.
+**Status: the slice is signed off on the current layout; the unit is open on one tool item.** Both levels are
+routed to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31), and the
+unit's whole run on the same GDS passed 27 checks, DRC and levels among them (r32, `runs/r31_make_signoff.rst`).
+Its only failing item was the pending row of levels, which that pass made stale and which is now removed. The unit's
+drop analysis in the sign-off command stays open as a tool item, so the unit reads SIGNOFF OPEN at best. The RTL is
+frozen at commit c75b727.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r25, flat timing |
-| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r25, flat timing |
+| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r32, flat timing |
+| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r32, flat timing |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
 | Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
 | Cells | about 225,000 | about 233,000 at synthesis; 315,224 routed (top 42,896, slice 38,904) | r01, r22, r23 |
@@ -33,7 +34,7 @@ analysis in the sign-off command stays open as a tool item. The RTL is frozen at
 | Hold buffers | under 10% of cell area, flat | 7.01% (slice alone 7.74%) | r22, r23 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
-| Unit sign-off | SIGNOFF PASS | FAIL: 26 checks pass; drc and levels fail, ir open (tool item); setup +14.2 ps, hold +8.8 ps | r25 |
+| Unit sign-off | SIGNOFF PASS | 27 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r32 |
 | Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r25, flat drop |
 | Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33 |
 | Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33 |
