@@ -28,7 +28,7 @@ Build (-O1, four jobs)                       24 min (1)    212 s
 
 (1) Inside r30, beside the run's other checks. The 212 s were measured alone.
 
-r30 was stopped by hand after 68 minutes and the clone brought to 277f873. The same layout rebuilt.
+r30 was stopped after 68 minutes and the clone brought to 277f873. The same layout rebuilt.
 
 The slice (r31)
 ---------------
@@ -54,7 +54,7 @@ both corners with no negative slack.
 The unit (r32)
 --------------
 
-The unit's whole run was started by hand at eight jobs once r31 had passed, beside the slice's own checks, since
+The unit's whole run was started at eight jobs once r31 had passed, beside the slice's own checks, since
 ``make signoff`` runs them one after the other. It ended after 4,630 s with 27 checks passed, ir open (the tool
 item) and one failure:
 

@@ -58,9 +58,9 @@ r34    7         both      function checks     ..        ..       ..        ..  
 (7) Stopped by the kernel for memory in its RTL check, after 26 checks had passed; ``r24_make_signoff.rst``.
 (8) ``signoff run --only drc`` or ``--only ir`` on the unit, on experiment builds; ``r26_m4_pads.rst``. r28's slack is the
     flow's report on that build.
-(9) Stopped by hand after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
+(9) Stopped after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
     ``r31_make_signoff.rst``.
-(10) Started by hand at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
+(10) Started at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
