@@ -69,7 +69,9 @@ The slice's pass was read, so the pending row of levels is removed; with it gone
 on the tool item alone (not run again). Setup +14.2 ps at SS, hold +8.8 ps at FF, 42,896 cells, 355.8 mW, top skew
 35.2 ps, latency 428.5 ps, no DRC violation in 366 windows, and the drop of the tool item at 3.01% as before. The
 figures equal those of ``runs/signoff.csv``. This run's bench was that of 277f873 (unit mutants 27 of 30). The unit's
-own checks, the flat drop analysis among them, were not run on this layout before these records were written.
+own checks on this layout passed floorplan (32 items), scan (32 chains, 6,905 flops), reset-x, SLVT (24.9% of 42,896
+cells), hold buffers (7.01% flat) and clocks (flat insertion delay 469.5 ps, flat skew 96.0 ps against 100, top skew
+67.8 ps); flat timing and the flat drop analysis had not ended when these records were written.
 
 The function checks on the new bench (r33)
 ------------------------------------------
