@@ -75,6 +75,8 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
   after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
   the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
+- The flat timing and flat drop figures in the table come from the layout of r23. They have not been run again on
+  the current layout, whose via changes in the slices' grid change no cell or signal wire.
 - The CI run (26 to 28 minutes in r33 and r34) is above the 20 minutes aimed at. The unit's mutant check is most of it.
 
 ## Building
