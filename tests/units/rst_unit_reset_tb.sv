@@ -1,9 +1,10 @@
-// Short resets in a stream of ray writes, then a stalled slice fed more leaf tests than its input queue holds.
+// Resets of a few cycles in mid-traffic, checked at the pins for lost, repeated and stale results.
 `timescale 1ns/1ps
 module rst_unit_reset_tb;
   import rst_pkg::*;
 
   localparam int SLICE = 5;
+  localparam int OTHER_SLICE = 2;
   localparam int LEAVES = 12;
   localparam int FIRST_SLOT = 40;
   localparam int FILL_DELAY = 20;
@@ -38,6 +39,8 @@ module rst_unit_reset_tb;
   logic [31:0] request_index [$];
   int request_due [$];
   int slot_vertices [SLOTS];
+  bit count_stale = 1'b0;
+  int stale_results = 0;
 
   function automatic logic [95:0] vertex_of(logic [31:0] index);
     return {1'b0, 8'h82, index[22:0], 1'b0, 8'h81, index[22:0], 1'b0, 8'h80, index[22:0]};
@@ -73,6 +76,13 @@ module rst_unit_reset_tb;
       void'(request_due.pop_front());
     end
 
+    // results of the other slices, none of which gets a leaf test after the reset
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (count_stale && slice != SLICE && res_valid[slice] && res_ready[slice]) begin
+        stale_results = stale_results + 1;
+      end
+    end
+
     // results of the stalled slice
     if (rst_n && res_valid[SLICE] && res_ready[SLICE]) begin
       logic [RESULT_WIDTH-1:0] result;
@@ -103,11 +113,12 @@ module rst_unit_reset_tb;
     return packet;
   endfunction
 
-  function automatic logic [IN_WIDTH-1:0] leaf_packet(int ray, logic [31:0] first);
+  function automatic logic [IN_WIDTH-1:0] leaf_packet(int ray, logic [31:0] first, int count);
     logic [IN_WIDTH-1:0] packet = '0;
     packet[255:253] = PACKET_LEAF;
     packet[200:192] = 9'(ray);
     packet[31:0] = first;
+    packet[34:32] = 3'(count - 1);
     return packet;
   endfunction
 
@@ -132,7 +143,14 @@ module rst_unit_reset_tb;
     edges(2);
     while (!in_ready) @(posedge clk);
 
-    // reset while the slice takes one ray write a cycle
+    // reset while another slice holds results for its stalled lane and this one takes one ray write a cycle
+    for (int leaf = 0; leaf < 2; leaf++) begin
+      packets.push_back(leaf_packet(OTHER_SLICE * SLOTS + leaf, 32'h0001_0000 + 32'(24 * leaf), 8));
+    end
+    edges(400);
+    res_ready[OTHER_SLICE] <= 1'b0;
+    packets.push_back(leaf_packet(OTHER_SLICE * SLOTS, 32'h0001_0000, 8));
+    edges(40);
     for (int slot = 0; slot < 40; slot++) begin
       packets.push_back(setup_packet(SLICE * SLOTS + slot));
     end
@@ -140,6 +158,8 @@ module rst_unit_reset_tb;
     rst_n <= 1'b0;
     edges(low_cycles);
     rst_n <= 1'b1;
+    res_ready[OTHER_SLICE] <= 1'b1;
+    count_stale <= 1'b1;
     packets.delete();
     edges(2);
     deadline = cycle + 16;
@@ -154,13 +174,16 @@ module rst_unit_reset_tb;
       slot_vertices[slot] = 0;
     end
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      packets.push_back(leaf_packet(SLICE * SLOTS + FIRST_SLOT + leaf, 32'h0003_0000 + 32'(16 * leaf)));
+      packets.push_back(leaf_packet(SLICE * SLOTS + FIRST_SLOT + leaf, 32'h0003_0000 + 32'(16 * leaf), 1));
     end
     edges(300);
     res_ready[SLICE] <= 1'b1;
     edges(400);
 
-    // every leaf test exactly once
+    // every leaf test exactly once, and nothing from before the reset
+    if (stale_results != 0) begin
+      fail($sformatf("%0d results on slices without a leaf test since the reset", stale_results));
+    end
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       if (slot_vertices[FIRST_SLOT + leaf] != 3) begin
         fail($sformatf("slot %0d: %0d vertices delivered, 3 sent", FIRST_SLOT + leaf, slot_vertices[FIRST_SLOT + leaf]));
