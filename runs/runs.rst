@@ -44,6 +44,7 @@ r31    7         slice     sign-off            +27.9     0        +11.1 FF  ..  
 r32    7         top       sign-off (10)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
 r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
+r35    7         top       mutant check        ..        ..       ..        ..        ..     ..          ..
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -84,3 +85,5 @@ Records
   tried again.
 - ``r31_make_signoff.rst``: make signoff on a clean clone of the current layout, the bench build time, and the CI
   run on the bench with the new barrier and round-robin checks.
+- ``r35_reset_mutants.rst``: the unit's two surviving mutants traced through the reset pipeline, and resets shorter
+  than three cycles.

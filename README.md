@@ -37,7 +37,7 @@ frozen at commit c75b727.
 | Unit sign-off | SIGNOFF PASS | 27 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r32 |
 | Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r25, flat drop |
 | Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33 |
-| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33 |
+| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, unit r35 |
 
 The flat figures come from the project's own checks (`make check-flat-timing` and `make check-clocks` with
 `LEVEL=rst_unit STAGE=final`, and `make check-flat-ir`), which time both levels' routed netlists flat with each
@@ -63,12 +63,19 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 
 - The unit's drop analysis in the sign-off command cannot judge the design (`rst_unit:ir`, above). The flat drop
   analysis stands in.
-- Mutants that the bench does not catch (r33):
+- Mutants that the bench does not catch (r33, r35). No legal port sequence shows either one, as traced in
+  `runs/r35_reset_mutants.rst`:
 
   | Level | Mutant | Why no run sees it |
   |---|---|---|
-  | slice, unit | the ray table's register-file write clock inverted | a write on the falling edge is invisible to a zero-delay simulation, since the design never reads and writes one address at one edge |
-  | unit | a slice's registered reset stuck released in its queue head's ray-write condition | it acts only in the cycle between the registered reset falling and the input queue clearing, on a ray whose data the interface leaves unspecified after reset; whether the early pop can return a credit that the top counts has not been worked out, and no test aims at that cycle |
+  | slice, unit | the ray table's register-file write clock inverted | a write on the falling edge is invisible to a zero-delay simulation, since a ray write and a read of its slot never meet at one edge in any state |
+  | unit | a slice's registered reset stuck released in its queue head's ray-write condition | it acts only at the first edge of the slice's registered reset (R+3), where the input queue's credit register is cleared, so no credit returns. The head's ray is written into the ray table, and only a leaf test of a ray with no setup since the reset reads it, whose coordinates the interface leaves unspecified |
+
+- Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one
+  or two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input
+  queue overflows, losing one leaf test and repeating another. With one cycle, results held from before the reset
+  also reach the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL
+  keeps the top in reset until the slices' reset has acted. The bench's resets are 3, 7 and 11 cycles.
 
 - Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
   edges (it measures 16), because the interface does not give the delay of a slice's idle report. The check of the
