@@ -109,7 +109,7 @@ stalled lane over the reset. Each reset length runs with the design's own assert
     low 1 assertions  FAIL
         [455000] %Error: rst_slice_input_queue.sv:40: Assertion failed in rst_unit_reset_tb.dut.slices[5].u_slice.u_input_queue.no_overflow: 'assert' failed.
     low 1 ports_only  FAIL
-        ERROR at edge 1185: 2 results on slices without a leaf test since the reset
+        ERROR at edge 1185: slices without a leaf test since the reset delivered 1 stale results
         ERROR at edge 1185: slot 43: 0 vertices delivered, 3 sent
         ERROR at edge 1185: slot 51: 6 vertices delivered, 3 sent
     low 2 ports_only  FAIL
@@ -119,8 +119,10 @@ stalled lane over the reset. Each reset length runs with the design's own assert
     low 4 ports_only  PASS
 
 With one or two cycles the queue overflows, so one leaf test is lost and another is delivered twice. With one
-cycle, the top's result buffers also leave reset at ``R+2`` and take two results that slice 2 still held from
-before the reset. The bench's resets are 3, 7 and 11 cycles, so all twelve runs pass. The test is not part of the
+cycle, slice 2's result buffer in the top runs again from ``R+2``. At ``R+3`` it takes a result that the slice still
+held from before the reset, and the lane samples it at ``R+4``. The buffer's own result from before the reset is
+also sampled at ``F`` itself. The test does not judge that one, because the interface does not say whether a
+transfer at ``F`` still belongs to the reset. The bench's resets are 3, 7 and 11 cycles, so all twelve runs pass. The test is not part of the
 bench or CI and fails on the current RTL. The interface document needs either a shortest reset of three cycles or
 an RTL change that keeps the top in reset until the slices' reset has acted. That decision is open.
 

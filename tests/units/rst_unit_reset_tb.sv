@@ -159,9 +159,13 @@ module rst_unit_reset_tb;
     edges(low_cycles);
     rst_n <= 1'b1;
     res_ready[OTHER_SLICE] <= 1'b1;
-    count_stale <= 1'b1;
     packets.delete();
-    edges(2);
+
+    // Results count as stale from F+1. The interface does not say whether a transfer at F itself still belongs to
+    // the reset.
+    edges(1);
+    count_stale <= 1'b1;
+    edges(1);
     deadline = cycle + 16;
     while (!in_ready && cycle < deadline) @(posedge clk);
     if (!in_ready) begin
@@ -182,7 +186,7 @@ module rst_unit_reset_tb;
 
     // every leaf test exactly once, and nothing from before the reset
     if (stale_results != 0) begin
-      fail($sformatf("%0d results on slices without a leaf test since the reset", stale_results));
+      fail($sformatf("slices without a leaf test since the reset delivered %0d stale results", stale_results));
     end
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       if (slot_vertices[FIRST_SLOT + leaf] != 3) begin

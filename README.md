@@ -73,8 +73,8 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 
 - Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one
   or two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input
-  queue overflows, losing one leaf test and repeating another. With one cycle, results held from before the reset
-  also reach the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL
+  queue overflows, losing one leaf test and repeating another. With one cycle, a result held from before the reset
+  also reaches the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL
   keeps the top in reset until the slices' reset has acted. The bench's resets are 3, 7 and 11 cycles.
 
 - Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
