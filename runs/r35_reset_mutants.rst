@@ -122,9 +122,10 @@ With one or two cycles the queue overflows, so one leaf test is lost and another
 slice 2's result buffer in the top runs again from ``R+2``. At ``R+3`` it takes a result that the slice still held
 from before the reset, and the lane samples it at ``R+4``. The buffer's own result from before the reset is also
 sampled at ``F`` itself. The test does not judge that one, because the interface does not say whether a transfer at
-``F`` still belongs to the reset. The bench's resets are 3, 7 and 11 cycles, so all twelve runs pass. The test is
-not part of the bench or CI and fails on the current RTL. The interface document needs either a shortest reset of
-three cycles or an RTL change that keeps the top in reset until the slices' reset has acted. That decision is open.
+``F`` still belongs to the reset. The bench holds its first reset for six cycles and the resets of ``test=reset``
+for 3, 7 and 11, so all twelve runs pass. The test is not part of the bench or CI and fails on the current RTL. The
+interface document needs either a shortest reset of three cycles or an RTL change that keeps the top in reset until
+the slices' reset has acted. That decision is open.
 
 Not done
 --------

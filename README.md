@@ -71,11 +71,12 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   | slice, unit | the ray table's register-file write clock inverted | a write on the falling edge is invisible to a zero-delay simulation, since a ray write and a read of its slot never meet at one edge in any state |
   | unit | a slice's registered reset stuck released in its queue head's ray-write condition | it acts only at the first edge of the slice's registered reset (R+3), where the input queue's credit register is cleared, so no credit returns. The head's ray is written into the ray table, and only a leaf test of a ray with no setup since the reset reads it, whose coordinates the interface leaves unspecified |
 
-- Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one
-  or two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input
-  queue overflows, losing one leaf test and repeating another. With one cycle, a result held from before the reset
-  also reaches the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL
-  keeps the top in reset until the slices' reset has acted. The bench's resets are 3, 7 and 11 cycles.
+- Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one or
+  two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input queue
+  overflows, losing one leaf test and repeating another. With one cycle, a result held from before the reset also
+  reaches the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL keeps the
+  top in reset until the slices' reset has acted. The bench holds its first reset for six cycles and the resets of
+  `test=reset` for 3, 7 and 11.
 
 - Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
   edges (it measures 16), because the interface does not give the delay of a slice's idle report. The check of the
