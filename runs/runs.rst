@@ -45,6 +45,7 @@ r32    7         top       sign-off (10)       +14.2     0        +8.8 FF   ..  
 r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r35    7         top       mutant check        ..        ..       ..        ..        ..     ..          ..
+r36    7         top       sign-off (11)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -62,6 +63,8 @@ r35    7         top       mutant check        ..        ..       ..        ..  
 (9) Stopped after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
     ``r31_make_signoff.rst``.
 (10) Started at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
+(11) OPEN on the tool item of the drop analysis alone, with the flat checks on the same layout;
+    ``r36_unit_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -87,3 +90,5 @@ Records
   run on the bench with the new barrier and round-robin checks.
 - ``r35_reset_mutants.rst``: the unit's two surviving mutants traced through the reset pipeline, and resets shorter
   than three cycles.
+- ``r36_unit_signoff.rst``: the unit's whole run reading OPEN on the tool item alone, and the flat timing and drop
+  checks on the current layout.
