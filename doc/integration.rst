@@ -8,12 +8,14 @@ Clock and reset
 ---------------
 
 - One clock, ``clk``, at 909 ps. The pin is on the west edge at the height of the central channel. The unit's
-  registers, the slices' included, are clocked 375.4 to 460.1 ps after that pin at SS (routed unit, run r18, flat clock
+  registers, the slices' included, are clocked 373.5 to 469.5 ps after that pin at SS (routed unit, run r36, flat clock
   check), within the specification's 595 ps. The unit's Liberty views state it as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` (375 to 439 ps at SS, by slew).
+  ``max_clock_tree_path`` (374 to 470 ps at SS and 232 to 311 ps at FF, at the sharpest clock slew).
 - ``rst_n`` is synchronous and active low, with a 455 ps input budget. The memory side that answers ``mreq`` must be
   reset together with the unit, so that no fill answers a request made before the reset.
 - ``in_ready`` rises within eight cycles after ``rst_n`` is released. No port takes a transfer before then.
+- Hold ``rst_n`` low for at least three cycles. After a reset of one or two cycles the top counts credits that the
+  slices returned before their own reset, and a stalled slice's input queue can overflow (run r35).
 
 Port budgets
 ------------

@@ -9,19 +9,19 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: the slice is signed off on the current layout; the unit is open on one tool item.** Both levels are
-routed to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31), and the
-unit's whole run on the same GDS passed 27 checks, DRC and levels among them (r32, `runs/r31_make_signoff.rst`).
-Its only failing item was the pending row of levels, which that pass made stale and which is now removed. The unit's
-drop analysis in the sign-off command stays open as a tool item, so the unit reads SIGNOFF OPEN at best. The RTL is
-frozen at commit c75b727.
+**Status: the slice is signed off; the unit reads SIGNOFF OPEN on one tool item alone.** Both levels are routed
+to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31). The unit's whole
+run on the same GDS ended SIGNOFF OPEN, with 29 checks passed, DRC, levels and record among them, and only the drop
+analysis open as the tool item `rst_unit:ir` (r36). The project's own checks pass on both levels' current layouts,
+flat timing and flat drop included (r31, r36). The RTL is frozen at commit c75b727. A reset of one or two cycles
+is not handled (open items below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r32, flat timing |
-| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r32, flat timing |
+| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r36, flat timing r36 |
+| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r36, flat timing r36 |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
 | Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
 | Cells | about 225,000 | about 233,000 at synthesis; 315,224 routed (top 42,896, slice 38,904) | r01, r22, r23 |
@@ -29,13 +29,13 @@ frozen at commit c75b727.
 | Outline | about 2:1 | 608.7 x 299.7 um, 2.03:1 | r23 |
 | Slice utilization, routed | 52% | 52.6% | r22 |
 | Channels between slices | at most 12 um | 9.02 um | r23 |
-| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 231 to 234 ps in the unit; 469.5 ps flat | r22, r23, clock check |
-| Skew | 80 ps a level, 100 ps flat | slices 49.8 to 53.4 ps, top 67.8 ps, flat 96.0 ps | r23, clock check |
+| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 231 to 234 ps in the unit; 469.5 ps flat | r22, r23, clock check r36 |
+| Skew | 80 ps a level, 100 ps flat | slices 49.8 to 53.4 ps, top 67.8 ps, flat 96.0 ps | r23, clock check r36 |
 | Hold buffers | under 10% of cell area, flat | 7.01% (slice alone 7.74%) | r22, r23 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
-| Unit sign-off | SIGNOFF PASS | 27 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r32 |
-| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r25, flat drop |
+| Unit sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r36 |
+| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r36, flat drop r36 |
 | Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33 |
 | Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, unit r35 |
 
@@ -74,18 +74,18 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 - Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one or
   two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input queue
   overflows, losing one leaf test and repeating another. With one cycle, a result held from before the reset also
-  reaches the pins. The interface document gives no shortest reset. Either it states three cycles or the RTL keeps the
-  top in reset until the slices' reset has acted. The bench holds its first reset for six cycles and the resets of
-  `test=reset` for 3, 7 and 11.
+  reaches the pins. The bench holds its first reset for six cycles and the resets of `test=reset` for 3, 7 and 11,
+  so it never sees this. The fix holds the top's own reset for at least three cycles, so that a pulse of any length
+  is legal. It changes the top's netlist and layout, so it waits for a rebuilt unit and a new whole run. Until then
+  the integration notes ask for `rst_n` to be held low for at least three cycles.
 
 - Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
   edges (it measures 16), because the interface does not give the delay of a slice's idle report. The check of the
   miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
   after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
   the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
-- The flat timing and flat drop figures in the table come from the layout of r23. They have not been run again on
-  the current layout, whose via changes in the slices' grid change no cell or signal wire.
-- The CI run (26 to 28 minutes in r33 and r34) is above the 20 minutes aimed at. The unit's mutant check is most of it.
+- The CI run (25 to 28 minutes in r33, r34 and the CI run of 34cb3de) is above the 20 minutes aimed at. The unit's
+  mutant check is most of it.
 
 ## Building
 
