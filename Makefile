@@ -145,9 +145,13 @@ $(SLICE)/equivalence.pass: $(SLICE)/equivalence.stamp
 	@touch $@
 
 # BENCH
-.PHONY: bench bench-four-state
+.PHONY: bench bench-four-state test-reset
 bench:
 	tests/run_bench.sh verilator
+
+# Resets of one to seven cycles in mid-traffic, with a slice stalled behind a full input queue
+test-reset:
+	tests/units/run_unit_reset.sh 1 2 3 4 5 6 7
 
 bench-four-state:
 	tests/run_bench.sh simulator

@@ -14,6 +14,8 @@ Clock and reset
 - ``rst_n`` is synchronous and active low, with a 455 ps input budget. The memory side that answers ``mreq`` must be
   reset together with the unit, so that no fill answers a request made before the reset.
 - ``in_ready`` rises within eight cycles after ``rst_n`` is released. No port takes a transfer before then.
+- A reset pulse of any length is legal. The unit holds its own reset for at least three cycles, because the slices
+  clear their input queues two cycles after the top.
 
 Port budgets
 ------------

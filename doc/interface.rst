@@ -226,18 +226,20 @@ Reset
 There is one reset, ``rst_n``, for the whole unit. The memory side must be reset with the unit, so that no fill answers a
 request made before the reset.
 
-Let ``R`` be the first edge at which ``rst_n`` is sampled low.
+Let ``R`` be an edge at which ``rst_n`` is sampled low after being sampled high. A reset lasts at least three cycles: the
+unit takes ``rst_n`` as low at ``R + 1`` and ``R + 2`` whatever it is sampled as, so a pulse of one cycle is legal. The
+reset ends at ``F``, the first edge at which ``rst_n`` is sampled high that is at least three edges after the last ``R``.
 
-- Transfers at ``R`` and later, until the reset ends, are discarded: packets, fills and requests alike.
-- From edge ``R + 2`` on, ``in_ready``, ``mreq_valid`` and every ``res_valid`` are sampled low, and they stay low while
-  ``rst_n`` is low.
+- Transfers at ``R`` and later, until ``F``, are discarded: packets, fills and requests alike.
+- From edge ``R + 2`` on, ``in_ready``, ``mreq_valid`` and every ``res_valid`` are sampled low, and they stay low until
+  ``F``.
 - Reset clears every queue, the parking buffer, the setup pipeline, the merge table, every cache valid bit and the leaf
   numbers, and sets the vertex-buffer base to 0. The ray data in the slices is not cleared. A leaf test of a ray that has had
   no setup since reset gives results with unspecified coordinates, but with correct tags, count and order.
 
-Let ``F`` be the first edge at which ``rst_n`` is sampled high after a reset. The slices leave reset a few cycles after the
-top. ``in_ready`` rises once every slice is out of reset and is sampled high no later than edge ``F + 8``. A packet offered
-in that first cycle is accepted and processed normally. Fills that arrive before the first request after the reset are dropped.
+The slices leave reset a few cycles after the top. ``in_ready`` rises once every slice is out of reset and is sampled
+high no later than edge ``F + 8``. A packet offered in that first cycle is accepted and processed normally. Fills that
+arrive before the first request after the reset are dropped.
 
 Test mode
 ---------

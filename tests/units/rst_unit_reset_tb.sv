@@ -161,8 +161,8 @@ module rst_unit_reset_tb;
     res_ready[OTHER_SLICE] <= 1'b1;
     packets.delete();
 
-    // Results count as stale from F+1. The interface does not say whether a transfer at F itself still belongs to
-    // the reset.
+    // Results count as stale from the edge after rst_n rises, which is R+2 at the earliest, where every res_valid
+    // must be low.
     edges(1);
     count_stale <= 1'b1;
     edges(1);
