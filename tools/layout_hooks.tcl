@@ -5,8 +5,14 @@ proc read_extraction_rules {file} {
   set_extraction_rules_file $file
 }
 
-# Setup and hold repair on the routed design, with extraction between rounds
+# Setup and hold repair on the routed design, with extraction between rounds. A level that keeps design repair off
+# on global routes keeps it off here too: at the top it buffered 1,060 to 1,250 nets into or over the slices for
+# sharper edges in every round, which cost 50 to 150 ps of setup, so each round was undone with its timing repair.
 proc repair_timing_on_routes {args} {
+  global route_repair_design
+  if {!$route_repair_design} {
+    lappend args -skip_design
+  }
   repair_routed_timing {*}$args
 }
 
