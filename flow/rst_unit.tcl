@@ -124,6 +124,9 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_adjustments {M2 0.5 M3-M7 0.25}
 set hold_margin 10
+# Detailed routing took about 12 ps of setup from what repair on global routes ended with (+26.2 to +14.5 ps in
+# r23, +13.2 to +1.3 ps in r37). The repair on extracted wires wins it back, aiming at r23's routed margin.
+set route_setup_margin 15
 # Repair buffers by the timing tables alone. The layout tool also buffers long nets over hardened blocks against
 # crosstalk, which the sign-off timer does not model and no limit asks for: on global routes that took 12,272
 # buffers, overflowed the channels between the slices and left the worst slack 100 ps lower.
@@ -133,5 +136,7 @@ set crosstalk_repair 0
 set level_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # Design repair on global routes also buffers every net into or over a slice for sharper edges than any limit
 # asks: 9,496 buffers on 9,284 nets, which overflowed the channels between the slices. Slew and load were
-# repaired at placement and after the tree, so the top repairs timing alone there.
+# repaired at placement and after the tree, so the top repairs timing alone there, and on extracted wires too. The
+# few long nets that repair on global routes leaves near the slew limit get a buffer each after routing.
 set route_repair_design 0
+set slew_buffer BUFx6f_ASAP7_75t_L
