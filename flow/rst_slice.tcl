@@ -71,7 +71,7 @@ set route_top_layer M5
 # Signals stay on M2 to M5, below the top's M6 buses. M2 loses more of its tracks to the cells' pins.
 set route_adjustments {M2 0.5 M3-M5 0.25}
 set hold_margin 10
-set route_setup_margin 0
+set route_setup_margin 0           ;# routed at +24.8 ps without one (r22)
 set crosstalk_repair 1
 set level_dont_use {}
 set route_repair_design 1

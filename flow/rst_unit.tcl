@@ -139,4 +139,4 @@ set level_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # repaired at placement and after the tree, so the top repairs timing alone there, and on extracted wires too. The
 # few long nets that repair on global routes leaves near the slew limit get a buffer each after routing.
 set route_repair_design 0
-set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_buffer BUFx6f_ASAP7_75t_L   ;# both halves of each net read 74 to 138 ps in r39
