@@ -45,6 +45,10 @@ r32    7         top       sign-off (10)       +14.2     0        +8.8 FF   ..  
 r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r35    7         top       mutant check        ..        ..       ..        ..        ..     ..          ..
+r37    7         top       detailed route      +1.3      0        +8.7 FF   ..        0 (3)  43,504      6,066
+r38    7         top       detailed route (11) +1.5      0        +12.3 FF  ..        0 (3)  45,192      6,163
+r39    7         top       detailed route      +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
+r39    7         top       sign-off (12)       +21.6     0        +10.3 FF  ..        ..     45,196      6,163
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -62,6 +66,8 @@ r35    7         top       mutant check        ..        ..       ..        ..  
 (9) Stopped after 68 minutes, in its bench build, to start again on the bench that builds in minutes;
     ``r31_make_signoff.rst``.
 (10) Started at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
+(11) Trials on r37's clock tree, one of them stopped in global routing; ``r37_reset_stretch_route.rst``.
+(12) The sign-off command's timing groups alone (``--only slack,corners,electrical,clocks,parasitics``).
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -87,3 +93,5 @@ Records
   run on the bench with the new barrier and round-robin checks.
 - ``r35_reset_mutants.rst``: the unit's two surviving mutants traced through the reset pipeline, and resets shorter
   than three cycles.
+- ``r37_reset_stretch_route.rst``: the top's slews and setup after the reset change, the repair on extracted wires
+  and the slew buffers after routing.

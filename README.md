@@ -13,25 +13,27 @@ cache misses onto one memory port.
 routed to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31), and the
 unit's whole run on the same GDS passed 27 checks, DRC and levels among them (r32, `runs/r31_make_signoff.rst`).
 Its only failing item was the pending row of levels, which that pass made stale and which is now removed. The unit's
-drop analysis in the sign-off command stays open as a tool item, so the unit reads SIGNOFF OPEN at best. The RTL is
+drop analysis in the sign-off command stays open as a tool item, so the unit reads SIGNOFF OPEN at best. The reset
+change of 09f0c69 rebuilt the top (r39, `runs/r37_reset_stretch_route.rst`). Its layout passes the sign-off
+command's timing groups and the own clock and hold-buffer checks, and no whole run has judged it yet. The RTL is
 frozen at commit c75b727.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r32, flat timing |
-| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r32, flat timing |
+| Clock, routed, SS | 909 ps | slice +24.8 ps, top +16.2 ps (flow report); unit sign-off +21.6 ps (timing groups); flat +12.62 ps on r23 | r22, r39, flat timing |
+| Hold, routed, FF | 0 ps | slice +11.4 ps, top +12.3 ps (flow report); unit sign-off +10.3 ps (timing groups); flat +9.13 ps, inside every slice +11.41 ps, on r23 | r22, r39, flat timing |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
 | Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
-| Cells | about 225,000 | about 233,000 at synthesis; 315,224 routed (top 42,896, slice 38,904) | r01, r22, r23 |
-| SLVT share | at most 35% per level | slice 7.7%, top 24.9% | r22, r23 |
+| Cells | about 225,000 | about 233,000 at synthesis; 317,524 routed (top 45,196, slice 38,904) | r01, r22, r39 |
+| SLVT share | at most 35% per level | slice 7.7%, top 19.0% | r22, r39 |
 | Outline | about 2:1 | 608.7 x 299.7 um, 2.03:1 | r23 |
 | Slice utilization, routed | 52% | 52.6% | r22 |
 | Channels between slices | at most 12 um | 9.02 um | r23 |
-| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 231 to 234 ps in the unit; 469.5 ps flat | r22, r23, clock check |
-| Skew | 80 ps a level, 100 ps flat | slices 49.8 to 53.4 ps, top 67.8 ps, flat 96.0 ps | r23, clock check |
-| Hold buffers | under 10% of cell area, flat | 7.01% (slice alone 7.74%) | r22, r23 |
+| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 229 to 237 ps in the unit; 462.7 ps flat | r22, r39, clock check |
+| Skew | 80 ps a level, 100 ps flat | slices 44.8 to 46.1 ps, top 45.4 ps, flat 78.3 ps | r39, clock check |
+| Hold buffers | under 10% of cell area, flat | 7.27% (slice alone 7.74%) | r22, r39 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
 | Unit sign-off | SIGNOFF PASS | 27 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r32 |
@@ -83,6 +85,9 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
   after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
   the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
+- The placement's rule that keeps the top's nets over 100 um on M6 and M7 reaches only the first of them, through a
+  fault in the layout hook (`tools/README.rst`). Given all 2,810, global routing overflows the central channel
+  between slices 2 and 6 (r38), so the rule needs room in the floorplan before the hook is mended.
 - The flat timing and flat drop figures in the table come from the layout of r23. They have not been run again on
   the current layout, whose via changes in the slices' grid change no cell or signal wire.
 - The CI run (26 to 28 minutes in r33 and r34) is above the 20 minutes aimed at. The unit's mutant check is most of it.
