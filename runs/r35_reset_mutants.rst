@@ -134,3 +134,6 @@ Not done
 - The directed simulation of the reset window and the monitored copy of the bench were not kept. They reach inside
   the design, which the bench may not do.
 - Neither survivor was run in the four-state simulator or on a netlist with delays.
+
+The short-reset failure was fixed afterwards in 09f0c69, which holds the top's reset for at least three cycles
+(runs r37 to r39). The test then passes for resets of one to seven cycles, and CI runs it as ``make test-reset``.

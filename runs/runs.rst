@@ -46,6 +46,10 @@ r33    7         both      function checks     ..        ..       ..        ..  
 r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
 r35    7         top       mutant check        ..        ..       ..        ..        ..     ..          ..
 r36    7         top       sign-off (11)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
+r37    7         top       detailed route      +1.3      0        +8.7 FF   ..        0 (3)  43,504      6,066
+r38    7         top       detailed route (12) +1.5      0        +12.3 FF  ..        0 (3)  45,192      6,163
+r39    7         top       detailed route      +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
+r39    7         top       sign-off (13)       +21.6     0        +10.3 FF  ..        ..     45,196      6,163
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -65,6 +69,8 @@ r36    7         top       sign-off (11)       +14.2     0        +8.8 FF   ..  
 (10) Started at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
 (11) OPEN on the tool item of the drop analysis alone, with the flat checks on the same layout;
     ``r36_unit_signoff.rst``.
+(12) Trials on r37's clock tree, one of them stopped in global routing; ``r37_reset_stretch_route.rst``.
+(13) The sign-off command's timing groups alone (``--only slack,corners,electrical,clocks,parasitics``).
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -91,4 +97,6 @@ Records
 - ``r35_reset_mutants.rst``: the unit's two surviving mutants traced through the reset pipeline, and resets shorter
   than three cycles.
 - ``r36_unit_signoff.rst``: the unit's whole run reading OPEN on the tool item alone, and the flat timing and drop
-  checks on the current layout.
+  checks on the layout before the reset change.
+- ``r37_reset_stretch_route.rst``: the top's slews and setup after the reset change, the repair on extracted wires
+  and the slew buffers after routing.

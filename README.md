@@ -9,29 +9,29 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: the slice is signed off; the unit reads SIGNOFF OPEN on one tool item alone.** Both levels are routed
-to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31). The unit's whole
-run on the same GDS ended SIGNOFF OPEN, with 29 checks passed, DRC, levels and record among them, and only the drop
-analysis open as the tool item `rst_unit:ir` (r36). The project's own checks pass on both levels' current layouts,
-flat timing and flat drop included (r31, r36). The RTL is frozen at commit c75b727. A reset of one or two cycles
-is not handled (open items below).
+**Status: the slice is signed off; the unit is rebuilt for the reset change and awaits its whole run.** Both
+levels are routed to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31).
+Before the reset change, the unit's whole run on the same GDS ended SIGNOFF OPEN, with 29 checks passed and only the
+drop analysis open as the tool item `rst_unit:ir` (r36). The reset change of 09f0c69 rebuilt the top (r39,
+`runs/r37_reset_stretch_route.rst`). Its layout passes the sign-off command's timing groups and the own clock and
+hold-buffer checks. The RTL is frozen at commit c75b727, with one change since (below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, routed, SS | 909 ps | slice +24.8 ps, top +14.5 ps (flow report); unit sign-off +14.2 ps; flat +12.62 ps | r22, r23, r36, flat timing r36 |
-| Hold, routed, FF | 0 ps | slice +11.4 ps, top +8.6 ps (flow report); unit sign-off +8.8 ps; flat +9.13 ps, inside every slice +11.41 ps | r22, r23, r36, flat timing r36 |
+| Clock, routed, SS | 909 ps | slice +24.8 ps, top +16.2 ps (flow report); unit sign-off +21.6 ps (timing groups); flat +12.62 ps before the reset change | r22, r39, flat timing r36 |
+| Hold, routed, FF | 0 ps | slice +11.4 ps, top +12.3 ps (flow report); unit sign-off +10.3 ps (timing groups); flat +9.13 ps, inside every slice +11.41 ps, before the reset change | r22, r39, flat timing r36 |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
 | Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
-| Cells | about 225,000 | about 233,000 at synthesis; 315,224 routed (top 42,896, slice 38,904) | r01, r22, r23 |
-| SLVT share | at most 35% per level | slice 7.7%, top 24.9% | r22, r23 |
+| Cells | about 225,000 | about 233,000 at synthesis; 317,524 routed (top 45,196, slice 38,904) | r01, r22, r39 |
+| SLVT share | at most 35% per level | slice 7.7%, top 19.0% | r22, r39 |
 | Outline | about 2:1 | 608.7 x 299.7 um, 2.03:1 | r23 |
 | Slice utilization, routed | 52% | 52.6% | r22 |
 | Channels between slices | at most 12 um | 9.02 um | r23 |
-| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 231 to 234 ps in the unit; 469.5 ps flat | r22, r23, clock check r36 |
-| Skew | 80 ps a level, 100 ps flat | slices 49.8 to 53.4 ps, top 67.8 ps, flat 96.0 ps | r23, clock check r36 |
-| Hold buffers | under 10% of cell area, flat | 7.01% (slice alone 7.74%) | r22, r23 |
+| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 229 to 237 ps in the unit; 462.7 ps flat | r22, r39, clock check r39 |
+| Skew | 80 ps a level, 100 ps flat | slices 44.8 to 46.1 ps, top 45.4 ps, flat 78.3 ps | r39, clock check r39 |
+| Hold buffers | under 10% of cell area, flat | 7.27% (slice alone 7.74%) | r22, r39 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
 | Unit sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r36 |
@@ -55,7 +55,9 @@ every figure that rests on them is an estimate.
 The RTL is frozen at commit c75b727 (`rtl/`, `designs/`). The outlines derive from the measured cell area at the
 specification's slice utilization: the slice is 133.542 x 139.050 um (core 131.38 x 136.89 um, routed at 52.9%; 52.6% on the current grid),
 and the unit is 608.742 x 299.700 um (2.03:1). After freeze an RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. One change has been made since: 09f0c69 holds the top's own reset for at least three
+cycles, because the short-reset test (`make test-reset`, r35) lost and repeated leaf tests after a reset of one or two
+cycles. It changes only `rtl/rst_reset_pipeline.sv`, which the slice does not contain.
 
 ## Open items
 
@@ -71,19 +73,15 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   | slice, unit | the ray table's register-file write clock inverted | a write on the falling edge is invisible to a zero-delay simulation, since a ray write and a read of its slot never meet at one edge in any state |
   | unit | a slice's registered reset stuck released in its queue head's ray-write condition | it acts only at the first edge of the slice's registered reset (R+3), where the input queue's credit register is cleared, so no credit returns. The head's ray is written into the ray table, and only a leaf test of a ray with no setup since the reset reads it, whose coordinates the interface leaves unspecified |
 
-- Resets shorter than three cycles fail (r35, `tests/units/run_unit_reset.sh`, outside the bench and CI). With one or
-  two cycles low, the top counts credits that a slice returned before its own reset, and a stalled slice's input queue
-  overflows, losing one leaf test and repeating another. With one cycle, a result held from before the reset also
-  reaches the pins. The bench holds its first reset for six cycles and the resets of `test=reset` for 3, 7 and 11,
-  so it never sees this. The fix holds the top's own reset for at least three cycles, so that a pulse of any length
-  is legal. It changes the top's netlist and layout, so it waits for a rebuilt unit and a new whole run. Until then
-  the integration notes ask for `rst_n` to be held low for at least three cycles.
-
 - Limits of the bench. The configuration barrier behind a slice's last vertex is checked as a bound of 13 to 24
   edges (it measures 16), because the interface does not give the delay of a slice's idle report. The check of the
   miss merge's round-robin order assumes that identical slices send their misses in dispatch order, and the order
   after reset acts only on a first grant that never has two slices waiting, so no port shows it. A fill is taken as
   the barrier's last condition after 64 quiet edges, an allowance of the bench's own.
+- The placement's rule that keeps the top's nets over 100 um on M6 and M7 reaches only the first of them, through a
+  fault in the layout hook (`tools/README.rst`). Given all 2,810, global routing overflows the central channel
+  between slices 2 and 6 (r38), so the rule needs room in the floorplan before the hook is mended.
+- The flat timing and flat drop figures in the table come from the layout before the reset change (r36).
 - The CI run (25 to 28 minutes in r33, r34 and the CI run of 34cb3de) is above the 20 minutes aimed at. The unit's
   mutant check is most of it.
 
@@ -95,7 +93,8 @@ project's sign-off. Only SIGNOFF PASS is signed off.
 
 - `make ci` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks of
   both levels side by side with the layout steps: the slice flow to GDS, the equivalence proof of the placed slice,
-  the slice's timing views, the top through placement, the early sign-off of both levels and the floorplan check.
+  the slice's timing views, the top through placement, the early sign-off of both levels and the floorplan check,
+  and the short-reset test (`make test-reset`, resets of one to seven cycles in mid-traffic).
   `.ci/run` installs what it needs and calls it. It took 26 to 28 minutes on a clean clone here (r33, r34), most of it in the
   unit's mutant check, while a whole sign-off run used four to eight of the machine's cores.
 - `make bench` runs the twelve bench runs in Verilator, `make bench-four-state` in the four-state simulator.
