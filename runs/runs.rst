@@ -50,6 +50,7 @@ r37    7         top       detailed route      +1.3      0        +8.7 FF   ..  
 r38    7         top       detailed route (12) +1.5      0        +12.3 FF  ..        0 (3)  45,192      6,163
 r39    7         top       detailed route      +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
 r39    7         top       sign-off (13)       +21.6     0        +10.3 FF  ..        ..     45,196      6,163
+r40    7         top       sign-off (14)       +21.6     0        +10.3 FF  ..        0      45,196      6,163
 =====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -71,6 +72,8 @@ r39    7         top       sign-off (13)       +21.6     0        +10.3 FF  ..  
     ``r36_unit_signoff.rst``.
 (12) Trials on r37's clock tree, one of them stopped in global routing; ``r37_reset_stretch_route.rst``.
 (13) The sign-off command's timing groups alone (``--only slack,corners,electrical,clocks,parasitics``).
+(14) Whole run on the layout of r39, FAIL on the check levels alone besides the tool item, with the own checks;
+    ``r40_reset_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -100,3 +103,4 @@ Records
   checks on the layout before the reset change.
 - ``r37_reset_stretch_route.rst``: the top's slews and setup after the reset change, the repair on extracted wires
   and the slew buffers after routing.
+- ``r40_reset_signoff.rst``: the unit's whole run and own checks after the reset change, and the stale slice run.
