@@ -9,19 +9,20 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: the slice is signed off; the unit is rebuilt for the reset change and awaits its whole run.** Both
-levels are routed to GDS at full size. The slice's whole sign-off run ended SIGNOFF PASS on the current layout (r31).
-Before the reset change, the unit's whole run on the same GDS ended SIGNOFF OPEN, with 29 checks passed and only the
-drop analysis open as the tool item `rst_unit:ir` (r36). The reset change of 09f0c69 rebuilt the top (r39,
-`runs/r37_reset_stretch_route.rst`). Its layout passes the sign-off command's timing groups and the own clock and
-hold-buffer checks. The RTL is frozen at commit c75b727, with one change since (below).
+**Status: the slice is signed off; the unit is open on two listed items.** Both levels are routed to GDS at full size.
+The slice's whole sign-off run ended SIGNOFF PASS (r31). The reset change of 09f0c69 then rebuilt the top (r39), and
+the unit's whole run on it passed 28 checks, DRC included (r40). The two others stay open in `signoff/pending`: the
+drop analysis as the tool item `rst_unit:ir`, and `rst_unit:levels`, because that check reads the slice's pass as
+stale once a top module in the slice's bench changed, although the slice's RTL, netlist and layout did not. The slice's whole run (about three hours) has not been made again since. The project's own checks pass on both
+levels, flat timing and flat drop included (r31, r40). The RTL is frozen at commit c75b727, with one change since
+(below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, routed, SS | 909 ps | slice +24.8 ps, top +16.2 ps (flow report); unit sign-off +21.6 ps (timing groups); flat +12.62 ps before the reset change | r22, r39, flat timing r36 |
-| Hold, routed, FF | 0 ps | slice +11.4 ps, top +12.3 ps (flow report); unit sign-off +10.3 ps (timing groups); flat +9.13 ps, inside every slice +11.41 ps, before the reset change | r22, r39, flat timing r36 |
+| Clock, routed, SS | 909 ps | slice +24.8 ps, top +16.2 ps (flow report); unit sign-off +21.6 ps; flat +16.35 ps | r22, r39, r40, flat timing r40 |
+| Hold, routed, FF | 0 ps | slice +11.4 ps, top +12.3 ps (flow report); unit sign-off +10.3 ps; flat +7.20 ps, inside every slice +11.41 ps | r22, r39, r40, flat timing r40 |
 | Throughput | 1 vertex per slice per cycle | 1.000 (7.000 vertices per cycle, 7 slices) | bench `test=workload` |
 | Hit latency | 14 cycles or fewer | 13 cycles on every checked vertex; setup to first vertex 26 of 32 | bench `test=latency` |
 | Cells | about 225,000 | about 233,000 at synthesis; 317,524 routed (top 45,196, slice 38,904) | r01, r22, r39 |
@@ -29,15 +30,15 @@ hold-buffer checks. The RTL is frozen at commit c75b727, with one change since (
 | Outline | about 2:1 | 608.7 x 299.7 um, 2.03:1 | r23 |
 | Slice utilization, routed | 52% | 52.6% | r22 |
 | Channels between slices | at most 12 um | 9.02 um | r23 |
-| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 229 to 237 ps in the unit; 462.7 ps flat | r22, r39, clock check r39 |
-| Skew | 80 ps a level, 100 ps flat | slices 44.8 to 46.1 ps, top 45.4 ps, flat 78.3 ps | r39, clock check r39 |
+| Insertion delay | 350 ps in a slice, 595 ps from the unit's pin | 225.2 ps alone, 229 to 237 ps in the unit; 462.7 ps flat | r22, r39, clock check r40 |
+| Skew | 80 ps a level, 100 ps flat | slices 44.8 to 46.1 ps, top 45.4 ps, flat 78.3 ps | r39, clock check r40 |
 | Hold buffers | under 10% of cell area, flat | 7.27% (slice alone 7.74%) | r22, r39 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31 |
-| Unit sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and levels among them; ir open (tool item); setup +14.2 ps, hold +8.8 ps, 355.8 mW | r36 |
-| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.43% / 0.46%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r36, flat drop r36 |
-| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33 |
-| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, unit r35 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW (before the top's reset change) | r31 |
+| Unit sign-off | SIGNOFF PASS | 28 checks pass, DRC among them; ir open (tool item), levels open (the slice's run is stale); setup +21.6 ps, hold +10.3 ps, 355.9 mW | r40 |
+| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.49% / 0.48%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r40, flat drop r40 |
+| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33, r40 |
+| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, r35, r40 |
 
 The flat figures come from the project's own checks (`make check-flat-timing` and `make check-clocks` with
 `LEVEL=rst_unit STAGE=final`, and `make check-flat-ir`), which time both levels' routed netlists flat with each
@@ -65,6 +66,9 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 
 - The unit's drop analysis in the sign-off command cannot judge the design (`rst_unit:ir`, above). The flat drop
   analysis stands in.
+- The slice's whole run predates the top's reset change, so the unit's check levels reads it as stale
+  (`rst_unit:levels`, r40). The slice's RTL, netlist and layout are unchanged, and CI ran its bench, coverage and
+  mutant checks on the change. A new whole run of the slice closes the item.
 - Mutants that the bench does not catch (r33, r35). No legal port sequence shows either one, as traced in
   `runs/r35_reset_mutants.rst`:
 
@@ -81,8 +85,7 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 - The placement's rule that keeps the top's nets over 100 um on M6 and M7 reaches only the first of them, through a
   fault in the layout hook (`tools/README.rst`). Given all 2,810, global routing overflows the central channel
   between slices 2 and 6 (r38), so the rule needs room in the floorplan before the hook is mended.
-- The flat timing and flat drop figures in the table come from the layout before the reset change (r36).
-- The CI run (25 to 28 minutes in r33, r34 and the CI run of 34cb3de) is above the 20 minutes aimed at. The unit's
+- The CI run (25 to 30 minutes in r33, r34, r40 and the CI run of 34cb3de) is above the 20 minutes aimed at. The unit's
   mutant check is most of it.
 
 ## Building
@@ -95,7 +98,7 @@ project's sign-off. Only SIGNOFF PASS is signed off.
   both levels side by side with the layout steps: the slice flow to GDS, the equivalence proof of the placed slice,
   the slice's timing views, the top through placement, the early sign-off of both levels and the floorplan check,
   and the short-reset test (`make test-reset`, resets of one to seven cycles in mid-traffic).
-  `.ci/run` installs what it needs and calls it. It took 26 to 28 minutes on a clean clone here (r33, r34), most of it in the
+  `.ci/run` installs what it needs and calls it. It took 25 to 30 minutes on a clean clone here (r33, r34, r40), most of it in the
   unit's mutant check, while a whole sign-off run used four to eight of the machine's cores.
 - `make bench` runs the twelve bench runs in Verilator, `make bench-four-state` in the four-state simulator.
 - `make model` runs the protocol models (outside CI, about ten minutes, Debian package `rumur`).
