@@ -1,5 +1,5 @@
 Runs r37 to r39: the top's slews and setup after the reset change
-================================================================
+=================================================================
 
 The reset change of 09f0c69 adds three history flops to the top and leaves the slice as it was. ``make
 unit-final`` rebuilt the top from synthesis (r37). The slice came out byte for byte as before, and so did every

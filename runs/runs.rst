@@ -6,52 +6,52 @@ One row for each run that decided something. Slack is at SS in mode ``func`` wit
 the slice's placed-stage timing view, so they are estimates. Hold is with ideal clocks. Cells exclude taps. Area is
 standard-cell area.
 
-=====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
-Run    Slices    Level     Stage               WNS ps    TNS ps   Hold ps   Overflow  DRC    Cells       Cell area um2
-=====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
-r01    8         slice     synthesis           met (1)   ..       ..        ..        ..     29,112      ..
-r01    8         top       synthesis           met (1)   ..       ..        ..        ..     29,844      ..
-r02    8         slice     placement           +5.2      0        -15.1     ..        ..     31,142      5,296
-r03    8         top       placement           -74       -1,690   +18       ..        ..     38,177      5,757
-r04    6         slice     placement           +48.9     0        -9.0      ..        ..     31,176      5,303
-r05    6         top       placement           +52.5     0        +12.3     ..        ..     34,338      ..
-r06    7         slice     placement           +35.0     0        -8.9      ..        ..     31,236      5,296
-r07    7         top       placement           -123.4    -1,082   +12.7     ..        ..     40,194      6,045
-r08    7         top       placement           +36.2     0        +11.6     ..        ..     38,228      ..
-r09    7         slice     detailed route      +1.5      0        +1.2 FF   1-2 (2)   0 (3)  38,060      5,805
-r10    7         slice     sign-off            +2.3      0        +0.6 FF   ..        0      38,060      5,805
-r11    7         slice     detailed route      +0.5      0        +6.8 FF   ..        0 (3)  38,267      5,854
-r12    7         slice     detailed route      +16.3     0        +10.9 FF  ..        0 (3)  39,304      5,929
-r13    7         top       clock tree          -86.0     -2,691   +6.9 FF   ..        ..     40,644      5,683
-r14    7         top       clock tree          -31.1     -180     +9.3 FF   ..        ..     40,859      5,747
-r15    7         top       clock tree          +2.1      0        +9.1 FF   ..        ..     40,390      5,620
-r16    7         top       global route (4)    -249.5    -95,063  +8.0 FF   70,785    ..     54,391      6,813
-r17    7         top       detailed route      -75.8     -40,199  +10.1 FF  69,607    0 (3)  52,856      6,720
-r18    7         top       detailed route      +3.5      0        +8.8 FF   0 (5)     0 (3)  43,171      6,099
-r19    7         slice     sign-off            +23.5     0        +9.3 FF   ..        0      39,304      5,929
-r20    7         top       sign-off            +9.8      0        +8.2 FF   ..        0      43,171      6,099
-r21    7         top       detailed route (6)  +9.6      0        +9.2 FF   ..        0 (3)  43,825      6,167
-r22    7         slice     detailed route (6)  +24.8     0        +11.4 FF  ..        0 (3)  38,904      5,871
-r23    7         top       detailed route (6)  +14.5     0        +8.6 FF   ..        0 (3)  42,896      6,066
-r24    7         slice     sign-off (7)        ..        ..       ..        ..        0      38,904      5,871
-r25    7         top       sign-off            +14.2     0        +8.8 FF   ..        2,577  42,896      6,066
-r26    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
-r27    7         top       DRC check (8)       ..        ..       ..        ..        30     42,896      6,066
-r28    7         top       DRC check (8)       +14.5     0        +8.6 FF   ..        0      42,896      6,066
-r29    7         top       IR check (8)        ..        ..       ..        ..        ..     42,896      6,066
-r30    7         slice     sign-off (9)        ..        ..       ..        ..        ..     38,904      5,871
-r31    7         slice     sign-off            +27.9     0        +11.1 FF  ..        0      38,904      5,871
-r32    7         top       sign-off (10)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
-r33    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
-r34    7         both      function checks     ..        ..       ..        ..        ..     ..          ..
-r35    7         top       mutant check        ..        ..       ..        ..        ..     ..          ..
-r36    7         top       sign-off (11)       +14.2     0        +8.8 FF   ..        0      42,896      6,066
-r37    7         top       detailed route      +1.3      0        +8.7 FF   ..        0 (3)  43,504      6,066
-r38    7         top       detailed route (12) +1.5      0        +12.3 FF  ..        0 (3)  45,192      6,163
-r39    7         top       detailed route      +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
-r39    7         top       sign-off (13)       +21.6     0        +10.3 FF  ..        ..     45,196      6,163
-r40    7         top       sign-off (14)       +21.6     0        +10.3 FF  ..        0      45,196      6,163
-=====  ========  ========  ==================  ========  =======  ========  ========  =====  ==========  ===============
+=====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
+Run    Slices    Level     Stage                 WNS ps    TNS ps   Hold ps   Overflow  DRC    Cells       Cell area um2
+=====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
+r01    8         slice     synthesis             met (1)   ..       ..        ..        ..     29,112      ..
+r01    8         top       synthesis             met (1)   ..       ..        ..        ..     29,844      ..
+r02    8         slice     placement             +5.2      0        -15.1     ..        ..     31,142      5,296
+r03    8         top       placement             -74       -1,690   +18       ..        ..     38,177      5,757
+r04    6         slice     placement             +48.9     0        -9.0      ..        ..     31,176      5,303
+r05    6         top       placement             +52.5     0        +12.3     ..        ..     34,338      ..
+r06    7         slice     placement             +35.0     0        -8.9      ..        ..     31,236      5,296
+r07    7         top       placement             -123.4    -1,082   +12.7     ..        ..     40,194      6,045
+r08    7         top       placement             +36.2     0        +11.6     ..        ..     38,228      ..
+r09    7         slice     detailed route        +1.5      0        +1.2 FF   1-2 (2)   0 (3)  38,060      5,805
+r10    7         slice     sign-off              +2.3      0        +0.6 FF   ..        0      38,060      5,805
+r11    7         slice     detailed route        +0.5      0        +6.8 FF   ..        0 (3)  38,267      5,854
+r12    7         slice     detailed route        +16.3     0        +10.9 FF  ..        0 (3)  39,304      5,929
+r13    7         top       clock tree            -86.0     -2,691   +6.9 FF   ..        ..     40,644      5,683
+r14    7         top       clock tree            -31.1     -180     +9.3 FF   ..        ..     40,859      5,747
+r15    7         top       clock tree            +2.1      0        +9.1 FF   ..        ..     40,390      5,620
+r16    7         top       global route (4)      -249.5    -95,063  +8.0 FF   70,785    ..     54,391      6,813
+r17    7         top       detailed route        -75.8     -40,199  +10.1 FF  69,607    0 (3)  52,856      6,720
+r18    7         top       detailed route        +3.5      0        +8.8 FF   0 (5)     0 (3)  43,171      6,099
+r19    7         slice     sign-off              +23.5     0        +9.3 FF   ..        0      39,304      5,929
+r20    7         top       sign-off              +9.8      0        +8.2 FF   ..        0      43,171      6,099
+r21    7         top       detailed route (6)    +9.6      0        +9.2 FF   ..        0 (3)  43,825      6,167
+r22    7         slice     detailed route (6)    +24.8     0        +11.4 FF  ..        0 (3)  38,904      5,871
+r23    7         top       detailed route (6)    +14.5     0        +8.6 FF   ..        0 (3)  42,896      6,066
+r24    7         slice     sign-off (7)          ..        ..       ..        ..        0      38,904      5,871
+r25    7         top       sign-off              +14.2     0        +8.8 FF   ..        2,577  42,896      6,066
+r26    7         slice     sign-off              +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r27    7         top       DRC check (8)         ..        ..       ..        ..        30     42,896      6,066
+r28    7         top       DRC check (8)         +14.5     0        +8.6 FF   ..        0      42,896      6,066
+r29    7         top       IR check (8)          ..        ..       ..        ..        ..     42,896      6,066
+r30    7         slice     sign-off (9)          ..        ..       ..        ..        ..     38,904      5,871
+r31    7         slice     sign-off              +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r32    7         top       sign-off (10)         +14.2     0        +8.8 FF   ..        0      42,896      6,066
+r33    7         both      function checks       ..        ..       ..        ..        ..     ..          ..
+r34    7         both      function checks       ..        ..       ..        ..        ..     ..          ..
+r35    7         top       mutant check          ..        ..       ..        ..        ..     ..          ..
+r36    7         top       sign-off (11)         +14.2     0        +8.8 FF   ..        0      42,896      6,066
+r37    7         top       detailed route        +1.3      0        +8.7 FF   ..        0 (3)  43,504      6,066
+r38    7         top       detailed route (12)   +1.5      0        +12.3 FF  ..        0 (3)  45,192      6,163
+r39    7         top       detailed route        +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
+r39    7         top       sign-off (13)         +21.6     0        +10.3 FF  ..        ..     45,196      6,163
+r40    7         top       sign-off (14)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
+=====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
 (2) Tracks over capacity left by the incremental global route after repair.
@@ -69,11 +69,11 @@ r40    7         top       sign-off (14)       +21.6     0        +10.3 FF  ..  
     ``r31_make_signoff.rst``.
 (10) Started at eight jobs beside the slice's own checks once r31 had passed; ``r31_make_signoff.rst``.
 (11) OPEN on the tool item of the drop analysis alone, with the flat checks on the same layout;
-    ``r36_unit_signoff.rst``.
+     ``r36_unit_signoff.rst``.
 (12) Trials on r37's clock tree, one of them stopped in global routing; ``r37_reset_stretch_route.rst``.
 (13) The sign-off command's timing groups alone (``--only slack,corners,electrical,clocks,parasitics``).
 (14) Whole run on the layout of r39, FAIL on the check levels alone besides the tool item, with the own checks;
-    ``r40_reset_signoff.rst``.
+     ``r40_reset_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
