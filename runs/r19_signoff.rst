@@ -1,5 +1,5 @@
 r19 and r20: whole sign-off runs of the routed slice and the routed unit
-=======================================================================
+========================================================================
 
 Both runs used the layouts of runs r12 and r18 (the unit with the per-track M7 blockages of commit cd071d8; its
 timing figures are those of r18), the RTL of commit c75b727, the constraints and configurations of commit cd071d8,

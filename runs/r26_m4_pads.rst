@@ -1,5 +1,5 @@
 Runs r26 to r29: the M4 pads over the memories, and the slice's whole run on the trimmed pads
-============================================================================================
+=============================================================================================
 
 - 3267ac3 trims the M4 pad of each slice via onto a memory's 96 nm supply pin to one 24 nm bar per row of cuts
   (1,552 vias a slice). The flow's figures are unchanged: slice +24.8 ps SS, +11.4 ps FF; top +14.5 / +8.6 ps.
