@@ -20,7 +20,12 @@ Every check of the unit's own layout passed. The check levels compares the slice
 the slice's configuration names, and those include the top's modules, which the slice's bench instantiates. The
 slice's own RTL, netlist and layout are those of r31, but its pass now counts as stale until its whole run (about three
 hours here) is made again. ``signoff/pending`` lists this as ``rst_unit:levels``. Run r41 is the same whole run with that
-row in place.
+row in place, on 8c8382e. It took 4,872 s and read the same figures:
+
+::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN rst_unit (not signed off): 28 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
 
 ===============================  ==================  ==================
 Figure                           r36 (before)        r40

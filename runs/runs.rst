@@ -51,6 +51,7 @@ r38    7         top       detailed route (12)   +1.5      0        +12.3 FF  ..
 r39    7         top       detailed route        +16.2     0        +12.3 FF  ..        0 (3)  45,196      6,163
 r39    7         top       sign-off (13)         +21.6     0        +10.3 FF  ..        ..     45,196      6,163
 r40    7         top       sign-off (14)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
+r41    7         top       sign-off (15)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
 =====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -74,6 +75,7 @@ r40    7         top       sign-off (14)         +21.6     0        +10.3 FF  ..
 (13) The sign-off command's timing groups alone (``--only slack,corners,electrical,clocks,parasitics``).
 (14) Whole run on the layout of r39, FAIL on the check levels alone besides the tool item, with the own checks;
      ``r40_reset_signoff.rst``.
+(15) The same whole run with the pending row of levels: SIGNOFF OPEN on ir and levels; ``r40_reset_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing

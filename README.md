@@ -11,11 +11,12 @@ cache misses onto one memory port.
 
 **Status: the slice is signed off; the unit is open on two listed items.** Both levels are routed to GDS at full size.
 The slice's whole sign-off run ended SIGNOFF PASS (r31). The reset change of 09f0c69 then rebuilt the top (r39), and
-the unit's whole run on it passed 28 checks, DRC included (r40). The two others stay open in `signoff/pending`: the
-drop analysis as the tool item `rst_unit:ir`, and `rst_unit:levels`, because that check reads the slice's pass as
-stale once a top module in the slice's bench changed, although the slice's RTL, netlist and layout did not. The slice's whole run (about three hours) has not been made again since. The project's own checks pass on both
-levels, flat timing and flat drop included (r31, r40). The RTL is frozen at commit c75b727, with one change since
-(below).
+the unit's whole run on it passed 28 checks, DRC included, and reads SIGNOFF OPEN (r40, r41). The two others stay open
+in `signoff/pending`: the drop analysis as the tool item `rst_unit:ir`, and `rst_unit:levels`, because that check
+reads the slice's pass as stale once a top module in the slice's bench changed, although the slice's RTL, netlist and
+layout did not. The slice's whole run (about three hours) has not been made again since. The project's own checks pass
+on both levels, flat timing and flat drop included (r31, r40). The RTL is frozen at commit c75b727, with one change
+since (below).
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ levels, flat timing and flat drop included (r31, r40). The RTL is frozen at comm
 | Hold buffers | under 10% of cell area, flat | 7.27% (slice alone 7.74%) | r22, r39 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW (before the top's reset change) | r31 |
-| Unit sign-off | SIGNOFF PASS | 28 checks pass, DRC among them; ir open (tool item), levels open (the slice's run is stale); setup +21.6 ps, hold +10.3 ps, 355.9 mW | r40 |
+| Unit sign-off | SIGNOFF PASS | 28 checks pass, DRC among them; ir open (tool item), levels open (the slice's run is stale); setup +21.6 ps, hold +10.3 ps, 355.9 mW | r40, r41 |
 | Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.49% / 0.48%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r40, flat drop r40 |
 | Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33, r40 |
 | Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, r35, r40 |
