@@ -52,6 +52,8 @@ r39    7         top       detailed route        +16.2     0        +12.3 FF  ..
 r39    7         top       sign-off (13)         +21.6     0        +10.3 FF  ..        ..     45,196      6,163
 r40    7         top       sign-off (14)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
 r41    7         top       sign-off (15)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
+r42    7         slice     sign-off (16)         +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r43    7         top       sign-off (17)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
 =====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -76,6 +78,9 @@ r41    7         top       sign-off (15)         +21.6     0        +10.3 FF  ..
 (14) Whole run on the layout of r39, FAIL on the check levels alone besides the tool item, with the own checks;
      ``r40_reset_signoff.rst``.
 (15) The same whole run with the pending row of levels: SIGNOFF OPEN on ir and levels; ``r40_reset_signoff.rst``.
+(16) Whole run on a clean clone of 98d8ace, on the current RTL: SIGNOFF PASS, 28 checks; ``r42_final_signoff.rst``.
+(17) Whole run after r42, without the pending row of levels: SIGNOFF OPEN on the tool item of the drop analysis
+     alone, with levels passed; ``r42_final_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -106,3 +111,5 @@ Records
 - ``r37_reset_stretch_route.rst``: the top's slews and setup after the reset change, the repair on extracted wires
   and the slew buffers after routing.
 - ``r40_reset_signoff.rst``: the unit's whole run and own checks after the reset change, and the stale slice run.
+- ``r42_final_signoff.rst``: the slice's whole run on the current RTL, and the unit's whole run after it, open on the
+  tool item alone.

@@ -9,14 +9,11 @@ cache misses onto one memory port.
 
 ![Routed unit: seven slices in two rows, the top's buses on M6 and M7 over them](runs/rst_unit_final.png)
 
-**Status: the slice is signed off; the unit is open on two listed items.** Both levels are routed to GDS at full size.
-The slice's whole sign-off run ended SIGNOFF PASS (r31). The reset change of 09f0c69 then rebuilt the top (r39), and
-the unit's whole run on it passed 28 checks, DRC included, and reads SIGNOFF OPEN (r40, r41). The two others stay open
-in `signoff/pending`: the drop analysis as the tool item `rst_unit:ir`, and `rst_unit:levels`, because that check
-reads the slice's pass as stale once a top module in the slice's bench changed, although the slice's RTL, netlist and
-layout did not. The slice's whole run (about three hours) has not been made again since. The project's own checks pass
-on both levels, flat timing and flat drop included (r31, r40). The RTL is frozen at commit c75b727, with one change
-since (below).
+**Status: both levels are routed to GDS at full size; the slice is signed off, and the unit is open on one tool
+item.** The slice's whole sign-off run on the current RTL ended SIGNOFF PASS (r42). The unit's whole run after it
+passed 28 checks, levels and DRC among them, and reads SIGNOFF OPEN on the drop analysis alone, which
+`signoff/pending` lists as the tool item `rst_unit:ir` (r43). The project's own checks pass on both levels, flat
+timing and flat drop included (r40, r42, r43). The RTL is frozen at commit c75b727, with one change since (below).
 
 ## Targets and results
 
@@ -35,11 +32,11 @@ since (below).
 | Skew | 80 ps a level, 100 ps flat | slices 44.8 to 46.1 ps, top 45.4 ps, flat 78.3 ps | r39, clock check r40 |
 | Hold buffers | under 10% of cell area, flat | 7.27% (slice alone 7.74%) | r22, r39 |
 | M7 reservation | a third of the tracks | 3,168 of 9,512 tracks (33.3%) | r23 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW (before the top's reset change) | r31 |
-| Unit sign-off | SIGNOFF PASS | 28 checks pass, DRC among them; ir open (tool item), levels open (the slice's run is stale); setup +21.6 ps, hold +10.3 ps, 355.9 mW | r40, r41 |
-| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.49% / 0.48%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r40, flat drop r40 |
-| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r33, r40 |
-| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r33, r35, r40 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +27.9 ps, hold +11.1 ps, 48.15 mW | r31, r42 |
+| Unit sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, levels and DRC among them; ir open (tool item); setup +21.6 ps, hold +10.3 ps, 355.8 mW | r40, r43 |
+| Static IR drop | 3% a rail: 1.5% a slice, 1.5% the top | slice 0.54% / 0.88%; the unit's sign-off analysis 2.85% / 3.01% at one node a slice (tool item); flat: top cells 0.49% / 0.48%, slice pins 0.35%, every slice cell and memory at most 2.42% / 2.64% | r24, r43, flat drop r43 |
+| Coverage | 90% of lines and branches | slice 99.4% / 99.3%, unit 99.7% / 99.6% | r42, r43 |
+| Mutants | 85% of 30, 70% of 20 | slice 29 / 30 and 20 / 20; unit 29 / 30 and 19 / 20 | r35, r42, r43 |
 
 The flat figures come from the project's own checks (`make check-flat-timing` and `make check-clocks` with
 `LEVEL=rst_unit STAGE=final`, and `make check-flat-ir`), which time both levels' routed netlists flat with each
@@ -67,9 +64,6 @@ These are known and not yet mended. The pending rows of the sign-off command sta
 
 - The unit's drop analysis in the sign-off command cannot judge the design (`rst_unit:ir`, above). The flat drop
   analysis stands in.
-- The slice's whole run predates the top's reset change, so the unit's check levels reads it as stale
-  (`rst_unit:levels`, r40). The slice's RTL, netlist and layout are unchanged, and CI ran its bench, coverage and
-  mutant checks on the change. A new whole run of the slice closes the item.
 - Mutants that the bench does not catch (r33, r35). No legal port sequence shows either one, as traced in
   `runs/r35_reset_mutants.rst`:
 
