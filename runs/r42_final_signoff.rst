@@ -76,3 +76,9 @@ input, the unit run's power per instance (``no file build/signoff/rst_unit/power
 the unit's run, and was run again once r43 had written it: it passed with r40's figures, the top's cells at
 0.486% / 0.475% (VDD / VSS), the slices' pins at 0.345% / 0.347% (limit 1.5%), and every cell and memory of a slice at
 most 2.424% / 2.638% (limit 3%).
+
+CI
+--
+
+``.ci/run`` on a clean clone of c0a3e06 passed in 1,265 s, with no sign-off run beside it: 10 steps passed, none
+failed.
