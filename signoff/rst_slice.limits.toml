@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# The outline that the specification's 52% slice utilization gives on the frozen RTL: 133.542 x 139.050 um.
+[[goal]]
+figure = "die_area_um2"
+max = 18600

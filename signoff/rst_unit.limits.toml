@@ -71,3 +71,8 @@ load_ff = 5.0
 figure = "vertices_per_slice_cycle"
 value = "bench_vertices_per_cycle / bench_slices"
 min = 1.0
+
+# The unit outline built on that slice outline with channels of at most 12 um: 608.742 x 299.700 um, about 2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 182700
