@@ -29,7 +29,7 @@ check-floorplan:
 #
 # The runs go one after the other: the unit's check 'levels' wants the slice's run ended in PASS, and side by side
 # the slice's RTL check (24 GB) and the unit's run passed the machine's 47 GB, so that the kernel stopped the
-# slice's (run r24). The slice's run takes about 2.2 hours, the unit's 1.1 (r25, -j 8) to 1.8 (r20, -j 4).
+# slice's (run r24). The slice's run took 3.2 hours at four jobs (r42), the unit's 1.3 at eight (r43).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FAILED := build/signoff/failed.txt
 SIGNOFF_ARGS ?=
@@ -41,15 +41,36 @@ define own_check
 	else echo "OWN FAIL $(1)"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
 endef
 
-signoff:
+# The two halves run one after the other in 'make signoff'; each can also run alone, on a checkout whose slice
+# sources and layout equal those of the other half's (the check 'levels' compares the slice's GDS and RTL).
+.PHONY: signoff-slice signoff-unit signoff-start
+signoff-start:
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_FAILED)
 	signoff lock
+
+signoff-slice:
+	@mkdir -p build/signoff
 	$(MAKE) slice-final slice-abstract
 	$(SIGNOFF_RUN) signoff/rst_slice.toml $(SIGNOFF_ARGS) || echo "signoff-rst_slice" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks LEVEL=rst_slice STAGE=final
-	$(MAKE) unit-final
+	@$(call signoff_verdict,rst_slice)
+
+# The unit's run alone fits the machine at eight jobs (r43).
+signoff-unit: SIGNOFF_JOBS := 8
+signoff-unit:
+	@mkdir -p build/signoff
+	$(MAKE) slice-final slice-abstract unit-final
 	$(SIGNOFF_RUN) signoff/rst_unit.toml $(SIGNOFF_ARGS) || echo "signoff-rst_unit" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks LEVEL=rst_unit STAGE=final
+	@$(call signoff_verdict,rst_unit)
+
+# $(call signoff_verdict,level): fail when a step of that level failed
+signoff_verdict = if grep -q '$(1)' $(SIGNOFF_FAILED) 2>/dev/null; then echo "failed:"; grep '$(1)' $(SIGNOFF_FAILED); exit 1; fi
+
+signoff:
+	$(MAKE) --no-print-directory signoff-start
+	-$(MAKE) --no-print-directory signoff-slice
+	-$(MAKE) --no-print-directory signoff-unit
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed or is listed in signoff/pending"
 
