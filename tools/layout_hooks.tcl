@@ -17,9 +17,49 @@ proc repair_timing_on_routes {args} {
 }
 
 # Routing layers for chosen nets, which estimates, repairs and the routers keep to; buffers that repair puts on
-# such a net take them over
+# such a net take them over. The command takes the nets as one list and drops further arguments without a
+# message, so the hook reads back which nets carry the rule and stops when one of those given is missing.
 proc keep_nets_on_layers {layers nets} {
-  set_net_routing -layers $layers {*}$nets
+  set_net_routing -layers $layers $nets
+  with_output_to_variable report {report_net_routing}
+  set kept [dict create]
+  foreach line [split $report \n] {
+    if {[llength $line] >= 2 && [lindex $line 1] eq $layers} {
+      dict set kept [lindex $line 0] 1
+    }
+  }
+  set missing {}
+  foreach net $nets {
+    set name [get_full_name $net]
+    if {![dict exists $kept $name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "keep_nets_on_layers: [llength $missing] of [llength $nets] nets did not take $layers, first [lindex $missing 0]"
+  }
+  return [dict size $kept]
+}
+
+# Takes the layer rule off every net that carries one, and stops when one keeps it
+proc free_nets_from_layers {} {
+  with_output_to_variable report {report_net_routing}
+  set names {}
+  foreach line [split $report \n] {
+    if {[llength $line] >= 2 && [regexp {^M[0-9]} [lindex $line 1]]} {
+      lappend names [lindex $line 0]
+    }
+  }
+  if {[llength $names] > 0} {
+    set_net_routing -reset [get_nets $names]
+  }
+  with_output_to_variable report {report_net_routing}
+  foreach line [split $report \n] {
+    if {[llength $line] >= 2 && [regexp {^M[0-9]} [lindex $line 1]]} {
+      error "free_nets_from_layers: [lindex $line 0] keeps [lindex $line 1]"
+    }
+  }
+  return [llength $names]
 }
 
 # Timing and repair by the timing tables alone, as the sign-off timer reads them, without the layout tool's own
