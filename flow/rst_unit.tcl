@@ -71,9 +71,9 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
-# LONG WIRES
-set long_net_span 100.0            ;# half-perimeter in um beyond which a net goes on the upper layers
-set long_net_layers M6-M7
+# BUS WIRES
+set bus_pin_pattern {^(res|miss|disp|fill)_}   ;# the slices' pins of the result, miss, dispatch and fill buses
+set bus_layers M6-M7
 
 # PLACEMENT
 set place_sdc_mode flow

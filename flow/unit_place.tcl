@@ -176,44 +176,12 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 source [file join [file dirname [info script]] unit_scan_stitch.tcl]
 
-# LONG WIRES
-# Nets that run between the strips and the slices, or from slice to slice, go on M6 and M7 over the slices, as
-# the floorplan plans the buses. Left on the lower layers, repair buffered the far slices' dispatch and scan
-# nets at 670 to 1,050 ps/mm, where these layers give about 330.
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  if {[llength $xs] < 2} {
-    return 0
-  }
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-# The clock's nets stay free: the tree builder chooses their layers, and its nets would take these over.
-set clock_nets [dict create]
-foreach pin [get_pins -hierarchical -filter is_clock] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set clock_nets [$net getName] 1
-  }
-}
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $clock_nets [$net getName]] && [net_span $net] > $long_net_span * $dbu} {
-    lappend long_nets [get_nets [$net getName]]
-  }
-}
-keep_nets_on_layers $long_net_layers $long_nets
-puts "place: [llength $long_nets] nets longer than $long_net_span um kept on $long_net_layers, [dict size $clock_nets] clock nets left free"
+# BUS WIRES
+# Repair estimates the buses on the layers that they will take. Each buffer that it puts on a bus passes the rule
+# on to both of its nets, so the choice is made again on the legal placement.
+source [file join [file dirname [info script]] bus_nets.tcl]
+set bus_nets [crossing_bus_nets $block $slice_master $bus_pin_pattern]
+puts "place: [keep_nets_on_layers $bus_layers $bus_nets] bus nets kept on $bus_layers before repair"
 
 # REPAIR
 # Timing repair runs here already, because the long wires between the slices and the strips are
@@ -246,6 +214,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# BUS WIRES AGAIN
+puts "place: [free_nets_from_layers] nets freed of the layer rule after repair"
+set bus_nets [crossing_bus_nets $block $slice_master $bus_pin_pattern]
+puts "place: [keep_nets_on_layers $bus_layers $bus_nets] bus nets kept on $bus_layers"
 
 # AREAS
 # Utilization of each area of the floorplan: cell area over the area of the rows in it, taps included.

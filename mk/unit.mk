@@ -71,7 +71,7 @@ endef
 $(eval $(call unit_stage,floorplan,unit_floorplan,$(UNIT_NETLIST) $(UNIT_LEF_FILES) $(SLICE_LIB)))
 $(eval $(call unit_stage,pdn,unit_pdn,$(UNIT)/floorplan.odb))
 $(eval $(call unit_stage,scan_swap,scan_swap,$(UNIT)/pdn.odb))
-$(eval $(call unit_stage,place,unit_place,$(UNIT)/scan_swap.odb flow/unit_scan_stitch.tcl $(SLICE_LIB)))
+$(eval $(call unit_stage,place,unit_place,$(UNIT)/scan_swap.odb flow/unit_scan_stitch.tcl flow/bus_nets.tcl $(SLICE_LIB)))
 
 # CLOCK TREE, ROUTING AND GDS
 # As in the slice: setup is repaired at the slow corner and hold at the fast one, in one session, with the
