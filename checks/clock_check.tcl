@@ -1,4 +1,5 @@
 set level $::env(CHECK_LEVEL)
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "ss"}]
 set netlists $::env(CHECK_NETLISTS)
 set top_spef $::env(CHECK_SPEF)
 set slice_spefs $::env(CHECK_SLICE_SPEFS)
@@ -31,7 +32,8 @@ proc finish {} {
 }
 
 # DESIGN
-# The slow corner, with the clock defined here alone: an ideal edge at the clk port, propagated.
+# The corner of LIB_FILES (the slow one unless CHECK_CORNER names another), with the clock defined here alone:
+# an ideal edge at the clk port, propagated.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -54,7 +56,7 @@ foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter
 }
 set gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
 set gate_pins [get_pins -quiet -of_objects $gates -filter {direction == input && is_clock}]
-puts "[dict size $sinks] sinks, [llength $gate_pins] clock gates"
+puts "corner $corner: [dict size $sinks] sinks, [llength $gate_pins] clock gates"
 if {[dict size $sinks] == 0} {
   fail "no register or memory clock pins"
   finish
@@ -172,11 +174,19 @@ proc spread {names} {
 }
 
 proc judge {label value limit} {
-  global figures
-  lappend figures [format "%s %.1f ps (limit %d)" $label $value $limit]
+  global figures corner
+  lappend figures [format "%s %s %.1f ps (limit %d)" $corner $label $value $limit]
   if {$value > $limit} {
     fail [format "%s %.1f ps over %d ps" $label $value $limit]
   }
+}
+
+# One line of figures for each group, for the hand-off's clock report: sinks, earliest and latest arrival
+# from the unit's clk, the same from the slice's own clk pin (".." at the top), and skew.
+proc row {group sinks early late own_early own_late} {
+  global corner
+  set own [expr {$own_early eq ".." ? ".. .." : [format "%.1f %.1f" $own_early $own_late]}]
+  puts [format "CLOCK ROW %s %s %d %.1f %.1f %s %.1f" $corner $group $sinks $early $late $own [expr {$late - $early}]]
 }
 
 # LEVELS
@@ -184,34 +194,56 @@ if {$level eq "rst_slice"} {
   lassign [spread [dict keys $arrivals]] early late
   puts [format "rst_slice: %d sinks, insertion delay %.1f to %.1f ps from clk, skew %.1f ps" \
     [dict size $arrivals] $early $late [expr {$late - $early}]]
+  row rst_slice [dict size $arrivals] $early $late $early $late
   judge "slice insertion delay" $late $slice_latency_limit
   judge "slice skew" [expr {$late - $early}] $level_skew_limit
   finish
 }
 
 # The slice's own insertion delay counts from the driver of the top's net into its clk pin, so the top's
-# last wire counts against the slice.
+# last wire counts against the slice. The earliest counts from that driver's early arrival, the latest from its
+# late one.
 set groups [dict create]
 foreach name [dict keys $arrivals] {
   set owner [lindex [split $name /] 0]
   dict lappend groups [expr {$owner in $slice_names ? $owner : "top"}] $name
 }
 foreach slice $slice_names {
+  if {![dict exists $groups $slice]} {
+    fail "no register or memory clock pins in $slice"
+    continue
+  }
   set members [dict get $groups $slice]
   lassign [spread $members] early late
-  set entry [get_property [cell_driver [get_pins $slice/clk]] arrival_max_rise]
-  puts [format "%s: %d sinks, %.1f to %.1f ps from the unit's clk, %.1f ps from its clk pin, skew %.1f ps" \
-    $slice [llength $members] $early $late [expr {$late - $entry}] [expr {$late - $early}]]
-  judge "$slice insertion delay" [expr {$late - $entry}] $slice_latency_limit
+  set driver [cell_driver [get_pins $slice/clk]]
+  set entry_early [get_property $driver arrival_min_rise]
+  set entry_late [get_property $driver arrival_max_rise]
+  foreach arrival [list $entry_early $entry_late] {
+    if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 1e6} {
+      fail "no clock arrival at [get_full_name $driver], which drives $slice/clk"
+      finish
+    }
+  }
+  puts [format "%s: %d sinks, %.1f to %.1f ps from the unit's clk, %.1f to %.1f ps from its clk pin, skew %.1f ps" \
+    $slice [llength $members] $early $late [expr {$early - $entry_early}] [expr {$late - $entry_late}] \
+    [expr {$late - $early}]]
+  row $slice [llength $members] $early $late [expr {$early - $entry_early}] [expr {$late - $entry_late}]
+  judge "$slice insertion delay" [expr {$late - $entry_late}] $slice_latency_limit
   judge "$slice skew" [expr {$late - $early}] $level_skew_limit
+}
+if {![dict exists $groups top]} {
+  fail "no register or memory clock pins in the top"
+  finish
 }
 set top_sinks [dict get $groups top]
 lassign [spread $top_sinks] early late
 puts [format "top: %d sinks, %.1f to %.1f ps, skew %.1f ps" [llength $top_sinks] $early $late [expr {$late - $early}]]
+row top [llength $top_sinks] $early $late .. ..
 judge "top skew" [expr {$late - $early}] $level_skew_limit
 lassign [spread [dict keys $arrivals]] early late
 puts [format "flat: %d sinks, insertion delay %.1f to %.1f ps from the unit's clk, skew %.1f ps" \
   [dict size $arrivals] $early $late [expr {$late - $early}]]
+row flat [dict size $arrivals] $early $late .. ..
 judge "flat insertion delay" $late $unit_latency_limit
 judge "flat skew" [expr {$late - $early}] $flat_skew_limit
 finish

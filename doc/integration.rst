@@ -39,10 +39,11 @@ Physical
 
 - Outline 608.742 x 299.700 um, 2.03:1. Pins: ``clk``, ``rst_n``, ``in_*`` and ``scan_*`` on the west edge, ``mreq_*`` and
   ``fill_*`` on the north edge over the west strip, ``res_*`` on the east edge in slice order from the south.
-- Signals use M1 to M7. A third of the M7 tracks over the whole unit (16 of every 48, 3,168 of 9,512) are blocked for
-  the GPU top, each by a blockage of M7's least width along the track, and the unit's LEF carries them as
-  obstructions. A wire of the GPU top on a reserved track may stand at M7's least spacing from the unit's wires on the
-  free track beside it. M8 and M9 carry power, with the unit's supply pins on M9.
+- Signals use M1 to M7. A third of the M7 tracks over the whole unit (16 of every 48, 3,168 of 9,512) are reserved
+  for the GPU top. The unit keeps off them with a blockage of M7's least width along each, and its LEF leaves them
+  free, with M7 obstructed only over the runs of free tracks. A wire of the GPU top on a reserved track may stand at
+  M7's least spacing from the unit's wires on the free track beside it. M8 and M9 carry power, with the unit's supply
+  pins on M9.
 - The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_64x64``, which have one typical timing view and no
   layout. Timing that rests on them carries a 10% derate, and they are black boxes in DRC and LVS.
 
@@ -50,8 +51,8 @@ Test
 ----
 
 ``scan_en`` high shifts 32 chains: chains 0 to 3 in the top and chains 4+4s to 7+4s in slice s. The scan cells have only
-an inverted output, so a chain may invert. The layout flow writes each level's chain order and inversion in
-``build/<level>/scan_chains.txt``. Mode ``shift`` is timed at 10 ns.
+an inverted output, so a chain may invert. The hand-off lists each level's chain order and inversion, traced on the
+routed layout. Mode ``shift`` is timed at 10 ns.
 
 Views
 -----
@@ -63,5 +64,9 @@ hand-off views in ``build/handoff``, with a manifest of checksums; they are buil
   ``rst_unit_ff.lib`` (mode ``func``, each written in a session with that corner alone, from constraints without
   driving cells), ``rst_unit.v``, ``rst_unit.spef``, and ``rst_unit_func.sdc`` and ``rst_unit_shift.sdc`` as the routed
   unit reads them (port budgets against a named register's clock pin at the mean arrival);
-- the slice's ``rst_slice.gds``, ``rst_slice.lef``, one Liberty view a corner (with its clock-port latency and
-  budgets), ``rst_slice.v`` and ``rst_slice.spef``, which the unit's netlist and SPEF instantiate seven times.
+- the slice's ``rst_slice.gds``, ``rst_slice.lef``, one Liberty view and one latency report a corner, its budgets as
+  ``rst_slice_func.sdc`` and ``rst_slice_shift.sdc``, ``rst_slice.v`` and ``rst_slice.spef``, which the unit's netlist
+  and SPEF instantiate seven times;
+- each level's scan chains and the flat clock report at SS and FF.
+
+The hand-off notes list every view with its corner, mode and purpose, and the limits that go with them.

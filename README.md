@@ -98,7 +98,8 @@ project's sign-off. Only SIGNOFF PASS is signed off.
 - `make bench` runs the twelve bench runs in Verilator, `make bench-four-state` in the four-state simulator.
 - `make model` runs the protocol models (outside CI, about ten minutes, Debian package `rumur`).
 - `make slice-final unit-final` builds both levels to GDS; `make handoff` collects the hand-off views (GDS, LEF,
-  Liberty a corner, netlists, SPEF, constraints of each mode) in `build/handoff`; `make signoff` rebuilds every level
+  Liberty a corner, netlists, SPEF, constraints of each mode, scan chains and the flat clock report at SS and FF) in
+  `build/handoff`, as listed in the hand-off notes; `make signoff` rebuilds every level
   and runs, one level after the other, the sign-off command's whole run and the project's own checks
   (`make own-checks LEVEL=... STAGE=final`, `mk/checks.mk`); it takes about four hours here. Two whole runs side by
   side need more than this machine's 47 GB.
@@ -110,4 +111,5 @@ project's sign-off. Only SIGNOFF PASS is signed off.
 - `doc/plan.rst`: targets, structure, sizes, clocking, floorplan, power, scan, port budgets and the protocol model.
 - `doc/interface.rst`: ports, packet formats, arithmetic, ordering, reset and latency, fully enough to verify from.
 - `doc/design_review.rst`: the review of the plan, with the fix and the covering test of each case.
+- `doc/handoff.rst`: the hand-off views, their corners and modes, and the limits that go with them.
 - `runs/runs.rst`: the table of runs and the records of the runs that decided something.
