@@ -156,8 +156,10 @@ The central channel is not a plain channel: it carries the top's clock tree and 
 limit applies to the channels between slices in a row. Each slice's ``slice_id`` is tied by its own three tie cells,
 placed in the row in front of that slice's pins.
 
-The top routes on M1 to M7. A third of the M7 tracks over the unit are blocked by a pattern of routing blockages, which
-the unit's LEF carries, because the GPU top reserves them. The result and dispatch buses cross the slices on M6.
+The top routes on M1 to M7. It keeps off a third of the M7 tracks over the unit with a pattern of routing blockages,
+and the unit's LEF leaves those tracks free, because the GPU top reserves them. A segment of the result, miss, dispatch or fill
+buses that crosses a slice, with a whole column of slices between two of its pins, is held to M6 and M7 over the
+slices, and the drops to the slices' pins stay on the lower layers in the central channel (run r45c).
 
 Slice port budgets
 ------------------
