@@ -54,6 +54,12 @@ r40    7         top       sign-off (14)         +21.6     0        +10.3 FF  ..
 r41    7         top       sign-off (15)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
 r42    7         slice     sign-off (16)         +27.9     0        +11.1 FF  ..        0      38,904      5,871
 r43    7         top       sign-off (17)         +21.6     0        +10.3 FF  ..        0      45,196      6,163
+r44    7         slice     sign-off (18)         +27.9     0        +11.1 FF  ..        0      38,904      5,871
+r45a   7         top       global route (19)     ..        ..       ..        GRT-0116  ..     ..          ..
+r45b   7         top       detailed route (19)   -138.5    -28,397  +0.8 FF   2         ..     42,804      6,095
+r45c   7         top       detailed route (19)   +21.6     0        +13.0 FF  0 (5)     0 (3)  46,699      6,219
+r45d   7         top       detailed route (19)   -51.1     -8,878   +10.1 FF  0 (5)     0 (3)  45,986      6,446
+r46    7         top       sign-off (20)         +28.2     0        +12.9 FF  ..        0      46,699      6,219
 =====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -81,6 +87,12 @@ r43    7         top       sign-off (17)         +21.6     0        +10.3 FF  ..
 (16) Whole run on a clean clone of 98d8ace, on the current RTL: SIGNOFF PASS, 28 checks; ``r42_final_signoff.rst``.
 (17) Whole run after r42, without the pending row of levels: SIGNOFF OPEN on the tool item of the drop analysis
      alone, with levels passed; ``r42_final_signoff.rst``.
+(18) The slice's half of make signoff (``make signoff-start signoff-slice``) on a clean clone of 2acf6d3 with an empty
+     build folder: SIGNOFF PASS, 29 checks, 11,821 s, and the slice's own checks; ``r46_release_signoff.rst``.
+(19) The top's bus nets on M6 and M7, from placement on; ``r45_bus_layers.rst``. r45a stopped in global routing,
+     r45b's figures are at global route, and its detailed routing ended with 176,146 violations. r45c is kept.
+(20) The unit's half of make signoff on a clean clone of b94f85e, after r44: SIGNOFF OPEN on the tool item of the
+     drop analysis alone, 28 checks passed, levels and goals among them; ``r46_release_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -113,3 +125,5 @@ Records
 - ``r40_reset_signoff.rst``: the unit's whole run and own checks after the reset change, and the stale slice run.
 - ``r42_final_signoff.rst``: the slice's whole run on the current RTL, and the unit's whole run after it, open on the
   tool item alone.
+- ``r45_bus_layers.rst``: the layer-rule hook mended, and the choice of the top's bus nets for M6 and M7.
+- ``r46_release_signoff.rst``: make signoff in two halves on clean clones, the own checks, and the hand-off.
