@@ -124,14 +124,12 @@ or the whole unit, when a figure does not parse or is not positive, and when a f
 Provenance
 ----------
 
-Every view of a hand-off comes from one build. The release hand-off is built by run ``RUN`` on commit ``COMMIT``.
-Both are placeholders until the release run is made, and the clock report of that run names them.
-
-We built the set on 2acf6d3 with these hand-off scripts added, in a build that is not a recorded run. Its 25 files
-passed every check above. Its clock report read, at SS, 384.4 to 462.7 ps from the unit's pin with 78.3 ps of
-flat skew, 229.4 to 236.6 ps from each slice's own pin with 44.8 to 46.1 ps of skew, and 45.4 ps of skew among the
-top's registers, equal to the clock check of run r40 on the same layout. At FF it read 238.8 to 294.7 ps with 56.0 ps
-flat, 138.3 to 142.9 ps from each slice's pin with 31.4 to 32.3 ps, and 35.5 ps among the top's registers.
+Every view of a hand-off comes from one build. The release 1.0 hand-off was built by run r46 on commit b94f85e
+(``make handoff HANDOFF_RUN=r46`` after ``make signoff-unit``), and its clock report names both. Its 25 files passed
+every check above. The clock report read, at SS, 410.5 to 486.1 ps from the unit's pin with 75.6 ps of flat skew,
+229.4 to 234.2 ps from each slice's own pin with 37.3 to 39.2 ps of skew, and 58.3 ps of skew among the top's
+registers. At FF it read 249.4 to 310.3 ps with 60.9 ps flat, 138.3 to 141.1 ps from each slice's pin with 25.9 to
+27.6 ps, and 48.9 ps among the top's registers.
 
 Known limits
 ------------
@@ -141,10 +139,9 @@ Known limits
 - The memories have no layout. They are empty cells in both GDS files and black boxes in DRC and LVS.
 - The unit is not signed off. Its whole sign-off run ends SIGNOFF OPEN on the drop analysis alone, which the sign-off
   configuration lists as the tool item ``rst_unit:ir``. That analysis draws each slice's whole current at one node at
-  the slice's centre and reads 2.85% on VDD and 3.01% on VSS there, against the top's 1.5% (run r43). The flat drop
-  analysis stands in for it, with every slice's supply wires, cells and memories in place. It reads 0.49% and 0.48% at
-  the top's cells and 0.35% at the slices' pins, within the top's 1.5%, and at most 2.42% and 2.64% at any cell or
-  memory of a slice, within the rail's 3% (run r43). The slice is signed off (run r42).
+  the slice's centre and reads 2.85% on VDD and 3.01% on VSS there, against the top's 1.5% (run r46). The flat drop analysis stands in
+  for it, with every slice's supply wires, cells and memories in place. It reads 0.43% and 0.42% at the top's cells and 0.35% at the slices' pins, within the top's 1.5%, and at most 2.42% and 2.64% at any cell or memory of a slice, within the rail's 3% (run r46). The
+  slice is signed off (run r44).
 - Two mutants survive the bench. The ray table's register-file write clock inverted survives at both levels, and a
   slice's registered reset stuck released in its queue head's ray-write condition survives at the unit. The slice
   kills 29 of 30 mutants (20 of 20 in control logic), the unit 29 of 30 (19 of 20). No legal port sequence shows

@@ -8,9 +8,10 @@ Clock and reset
 ---------------
 
 - One clock, ``clk``, at 909 ps. The pin is on the west edge at the height of the central channel. The unit's
-  registers, the slices' included, are clocked 384.4 to 462.7 ps after that pin at SS (routed unit, run r40, flat clock
-  check), within the specification's 595 ps. The unit's Liberty views state it as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` (384 to 463 ps at SS and 239 to 295 ps at FF, at the sharpest clock slew).
+  registers, the slices' included, are clocked 410.5 to 486.1 ps after that pin at SS and 249.4 to 310.3 ps at FF
+  (release run r46 on b94f85e, flat clock report of the hand-off), within the specification's 595 ps. The unit's Liberty views
+  state it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (410 to 486 ps at SS and 249 to 310 ps at FF, at
+  the sharpest clock slew).
 - ``rst_n`` is synchronous and active low, with a 455 ps input budget. The memory side that answers ``mreq`` must be
   reset together with the unit, so that no fill answers a request made before the reset.
 - ``in_ready`` rises within eight cycles after ``rst_n`` is released. No port takes a transfer before then.
