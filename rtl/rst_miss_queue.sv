@@ -12,7 +12,6 @@ module rst_miss_queue
   input  logic [RAY_DATA_WIDTH-1:0]                    record_ray,
   input  logic [AXIS_ORDER_WIDTH-1:0]                  record_axis,
   output logic                                         free_one,
-  output logic                                         free_two,
   // fill, from the boundary register
   input  logic                                         fill_valid,
   input  logic [FILL_WIDTH-1:0]                        fill_data,
@@ -71,14 +70,13 @@ module rst_miss_queue
   assign empty = (&free) & ~miss_valid;
 
   // ALLOCATION
-  // The sequencer issues only while every lookup in flight can find a free entry.
+  // A lookup that misses is recorded only while an entry is free; otherwise it is replayed.
   logic [DEPTH-1:0] allocate;
   logic [DEPTH-1:0] record_entry;
 
   assign allocate = free & (~free + 1'b1);
   assign record_entry = {DEPTH{record}} & allocate;
   assign free_one = |free;
-  assign free_two = |(free & (free - 1'b1));
 
   record_finds_entry: assert property (@(posedge clk) disable iff (!rst_n) record |-> free_one);
 

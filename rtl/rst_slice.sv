@@ -108,9 +108,14 @@ module rst_slice
   assign head_slot = head_data[DISP_SLOT_LSB +: SLOT_WIDTH];
   assign head_payload = head_data[ITEM_WIDTH-1 -: PAYLOAD_WIDTH];
 
+  // LOOKUP IN THE ACCESS STAGE
+  logic                 access_lookup;
+  logic [TAG_WIDTH-1:0] access_tags;
+
   // QUEUE HEAD
-  // A ray write waits only while the sequencer still has vertices of that slot to issue,
-  // so it never meets a read of its slot in the ray table.
+  // A ray write waits while the sequencer still has vertices of that slot to issue or
+  // looks one up, so it never meets a read of its slot in the ray table and a lookup that
+  // is issued again reads the same ray.
   logic                  pending;
   logic [SLOT_WIDTH-1:0] pending_slot;
   logic                  head_take;
@@ -122,14 +127,16 @@ module rst_slice
   assign head_ray_write = reset_n
                         & head_valid
                         & (head_kind == ITEM_RAY_WRITE)
-                        & ~(pending & (pending_slot == head_slot));
+                        & ~(pending & (pending_slot == head_slot))
+                        & ~(access_lookup & (access_tags[SLOT_WIDTH-1:0] == head_slot));
   assign head_invalidate = reset_n & head_valid & (head_kind == ITEM_INVALIDATE);
   assign head_pop = head_take | head_ray_write | head_invalidate;
 
   // ISSUE CONTROL
-  // Filled miss entries go first. A lookup issues only when the transform is sure to move
-  // at the next edge, the cache port is free and the miss queue has room for every lookup
-  // in flight.
+  // Filled miss entries go first. A lookup issues when the transform is sure to move at the
+  // next edge and the cache port is free; room in the miss queue is not asked for. A lookup
+  // that misses when no entry is free is replayed: it is not recorded, the lookup behind it
+  // is cancelled, and the sequencer returns to it and issues it again once an entry is free.
   logic                  result_ready;
   logic                  transform_valid;
   logic                  room_next;
@@ -137,22 +144,27 @@ module rst_slice
   logic                  release_start;
   logic                  fill_write;
   logic                  free_one;
-  logic                  free_two;
-  logic                  access_lookup;
+  logic                  access_hit;
+  logic                  replay;
+  logic                  replay_wait;
   logic                  issue_allowed;
 
   assign room_next = ~res_valid | res_ready | (result_ready & ~transform_valid);
   assign release_start = reset_n & release_ready & room_next;
+  assign replay = access_lookup & ~access_hit & ~free_one;
   assign issue_allowed = reset_n
                        & room_next
                        & ~release_ready
                        & ~fill_write
-                       & (access_lookup ? free_two : free_one);
+                       & (~replay_wait | free_one);
 
   // SEQUENCER
+  logic [INDEX_WIDTH-1:0]                        access_index;
+  logic [COUNT_WIDTH-1:0]                        access_count;
   logic                                          issue;
   logic [INDEX_WIDTH-1:0]                        issue_index;
   logic [TAG_WIDTH-1:0]                          issue_tags;
+  logic [COUNT_WIDTH-1:0]                        issue_count;
   logic [MISS_QUEUE_DEPTH-1:0]                   entry_busy;
   logic [MISS_QUEUE_DEPTH*LEAF_NUMBER_WIDTH-1:0] entry_leaf;
 
@@ -165,7 +177,13 @@ module rst_slice
     .head_slot     (head_slot),
     .head_take     (head_take),
     .issue_allowed (issue_allowed),
+    .replay        (replay),
+    .replay_wait   (replay_wait),
+    .access_index  (access_index),
+    .access_tags   (access_tags),
+    .access_count  (access_count),
     .issue         (issue),
+    .issue_count   (issue_count),
     .issue_index   (issue_index),
     .issue_tags    (issue_tags),
     .pending       (pending),
@@ -175,7 +193,6 @@ module rst_slice
   );
 
   // RAY TABLE
-  logic [TAG_WIDTH-1:0]        access_tags;
   logic [RAY_DATA_WIDTH-1:0]   access_ray;
   logic [AXIS_ORDER_WIDTH-1:0] access_axis;
 
@@ -193,8 +210,6 @@ module rst_slice
   );
 
   // VERTEX CACHE
-  logic [INDEX_WIDTH-1:0]  access_index;
-  logic                    access_hit;
   logic [VERTEX_WIDTH-1:0] access_vertex;
   logic [INDEX_WIDTH-1:0]  fill_index;
   logic [VERTEX_WIDTH-1:0] fill_vertex;
@@ -204,6 +219,7 @@ module rst_slice
     .rst_n         (reset_n),
     .invalidate    (head_invalidate),
     .lookup        (issue),
+    .cancel        (replay),
     .lookup_index  (issue_index),
     .access_lookup (access_lookup),
     .access_index  (access_index),
@@ -217,6 +233,7 @@ module rst_slice
   always_ff @(posedge clk) begin
     if (issue) begin
       access_tags <= issue_tags;
+      access_count <= issue_count;
     end
   end
 
@@ -232,13 +249,12 @@ module rst_slice
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
-    .record         (access_lookup & ~access_hit),
+    .record         (access_lookup & ~access_hit & free_one),
     .record_index   (access_index),
     .record_tags    (access_tags),
     .record_ray     (access_ray),
     .record_axis    (access_axis),
     .free_one       (free_one),
-    .free_two       (free_two),
     .fill_valid     (reset_n & fill_in_valid),
     .fill_data      (fill_in_data),
     .fill_write     (fill_write),
@@ -297,6 +313,10 @@ module rst_slice
   // The access stage never waits: an item there always finds the transform moving.
   access_moves: assert property (@(posedge clk) disable iff (!reset_n)
     (access_lookup | release_valid) |-> result_ready);
+
+  // A lookup is replayed only when every miss-queue entry is taken.
+  replay_only_when_full: assert property (@(posedge clk) disable iff (!reset_n)
+    replay |-> (entry_busy == '1));
 
   // IDLE
   logic busy;

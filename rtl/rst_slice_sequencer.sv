@@ -15,6 +15,13 @@ module rst_slice_sequencer
   output logic                                         issue,
   output logic [INDEX_WIDTH-1:0]                       issue_index,
   output logic [TAG_WIDTH-1:0]                         issue_tags,
+  output logic [COUNT_WIDTH-1:0]                       issue_count,
+  // replay of the lookup in the access stage
+  input  logic                                         replay,
+  input  logic [INDEX_WIDTH-1:0]                       access_index,
+  input  logic [TAG_WIDTH-1:0]                         access_tags,
+  input  logic [COUNT_WIDTH-1:0]                       access_count,
+  output logic                                         replay_wait,
   output logic                                         pending,
   output logic [SLOT_WIDTH-1:0]                        pending_slot,
   // leaf numbers held in the miss queue
@@ -38,13 +45,14 @@ module rst_slice_sequencer
   // With no vertex pending, the leaf at the queue head issues its first vertex at once.
   logic [COUNT_WIDTH-1:0]       issue_triangle;
   logic [1:0]                   issue_corner;
-  logic [COUNT_WIDTH-1:0]       issue_count;
   logic [SLOT_WIDTH-1:0]        issue_slot;
   logic [LEAF_NUMBER_WIDTH-1:0] issue_leaf;
   logic                         issue_last;
 
+  // A replay cancels the lookup issued in its cycle, so a leaf whose first vertex that is
+  // stays at the queue head.
   assign issue = issue_allowed & (pending | head_leaf);
-  assign head_take = issue_allowed & ~pending & head_leaf;
+  assign head_take = issue_allowed & ~pending & head_leaf & ~replay;
   assign issue_index = pending ? next_index : head_first;
   assign issue_triangle = pending ? triangle : '0;
   assign issue_corner = pending ? corner : 2'd0;
@@ -55,16 +63,41 @@ module rst_slice_sequencer
   assign issue_tags = {issue_leaf, issue_last, issue_corner, issue_triangle, issue_slot};
   assign pending_slot = slot;
 
+  // REPLAY
+  // The sequencer returns to the replayed vertex, whose place in its leaf the access stage
+  // holds, and waits until a miss-queue entry is free before it issues that vertex again.
+  logic [SLOT_WIDTH-1:0]        access_slot;
+  logic [COUNT_WIDTH-1:0]       access_triangle;
+  logic [1:0]                   access_corner;
+  logic [LEAF_NUMBER_WIDTH-1:0] access_leaf;
+
+  assign access_slot = access_tags[SLOT_WIDTH-1:0];
+  assign access_triangle = access_tags[SLOT_WIDTH +: COUNT_WIDTH];
+  assign access_corner = access_tags[SLOT_WIDTH+COUNT_WIDTH +: 2];
+  assign access_leaf = access_tags[TAG_WIDTH-1 -: LEAF_NUMBER_WIDTH];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      replay_wait <= 1'b0;
+    end else if (replay) begin
+      pending <= 1'b1;
+      replay_wait <= 1'b1;
     end else if (issue) begin
       pending <= ~issue_last;
+      replay_wait <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (replay) begin
+      next_index <= access_index;
+      count <= access_count;
+      slot <= access_slot;
+      leaf <= access_leaf;
+      corner <= access_corner;
+      triangle <= access_triangle;
+    end else if (issue) begin
       next_index <= issue_index + 1'b1;
       count <= issue_count;
       slot <= issue_slot;

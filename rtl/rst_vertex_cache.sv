@@ -8,6 +8,7 @@ module rst_vertex_cache
   // address stage
   input  logic                    lookup,
   input  logic [INDEX_WIDTH-1:0]  lookup_index,
+  input  logic                    cancel,          // the lookup issued now goes no further
   // access stage
   output logic                    access_lookup,
   output logic [INDEX_WIDTH-1:0]  access_index,
@@ -63,7 +64,7 @@ module rst_vertex_cache
     if (!rst_n) begin
       access_lookup <= 1'b0;
     end else begin
-      access_lookup <= lookup;
+      access_lookup <= lookup & ~cancel;
     end
   end
 
