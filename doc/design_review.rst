@@ -118,7 +118,8 @@ STAGE=final``) ran on the layout of r46. Limits are the block specification's.
      - A ray write waits at the head of the in-order input queue for a miss of that ray to be filled. All-hit leaf
        tests of other rays behind it wait about 100 cycles, and a full queue stops the dispatcher for every slice.
      - serious
-     - Each miss entry keeps a copy of its ray's data, so a ray write never waits for memory.
+     - Each miss entry keeps a copy of its ray's data, so a ray write waits for memory only behind a vertex of its
+       slot that waits for a free miss-queue entry.
      - ``test=latency`` (a ray write behind a slow fill), r44 and r46.
    * - R15
      - The unit's IR-drop analysis loads the top mesh with the top's cells only, while the slices hold most of the

@@ -14,9 +14,11 @@ Clock and reset
   the sharpest clock slew).
 - ``rst_n`` is synchronous and active low, with a 455 ps input budget. The memory side that answers ``mreq`` must be
   reset together with the unit, so that no fill answers a request made before the reset.
-- ``in_ready`` rises within eight cycles after ``rst_n`` is released. No port takes a transfer before then.
-- A reset pulse of any length is legal. The unit holds its own reset for at least three cycles, because the slices
-  clear their input queues two cycles after the top.
+- ``in_ready`` is sampled high no later than eight edges after the reset ends (``F + 8`` in the interface document,
+  Reset). No port takes a transfer before then.
+- At power-up ``rst_n`` must be sampled low for at least three edges, and the first of them is ``R`` (interface
+  document, Reset). After that a pulse of any length is legal. The unit holds its own reset for at least three cycles,
+  because the slices clear their input queues two cycles after the top.
 
 Port budgets
 ------------

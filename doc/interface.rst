@@ -133,12 +133,15 @@ Every vertex of every leaf test is delivered exactly once, on the port of the ra
 
 Order. A slice issues the vertices of its leaf tests in the order the leaf tests were dispatched to it, and within a leaf
 by triangle and then corner. Leaf tests of one ray are dispatched in the order they reached the ingress. Leaf tests of
-different rays of one slice may be dispatched out of ingress order, since a parked leaf test is passed by others. Results leave in that order, except that a vertex that missed in the cache leaves once its fill
-has arrived, ahead of vertices issued later. There is no order between slices.
+different rays of one slice may be dispatched out of ingress order, since a parked leaf test is passed by others. Results leave in that order, except that a vertex that missed in the cache leaves once its
+fill has arrived: with ``N`` the edge that sampled the fill, it is transformed after the vertices that its slice issued up
+to edge ``N + 4`` and ahead of every vertex issued later (a hit issued at edge ``X`` is sampled on its port at ``X + 10``
+while ``res_ready`` is high). There is no order between slices.
 
 Leaf number. Each slice numbers the leaf tests it starts. The first leaf test after reset gets 0. Each later one gets the
 next number modulo 64 that no entry of that slice's miss queue carries, whether the entry still waits for its fill or has
-been filled and not yet transformed. The queue has eight entries, so the search never delays a leaf. Two leaf tests of one slice whose results are outstanding at the same time never share a number.
+been filled and not yet transformed. The queue has eight entries, so the search never delays a leaf. Every result of a leaf test leaves the port before any result of a later leaf test
+of that slice with the same number.
 
 Memory requests and fills
 -------------------------
@@ -159,14 +162,14 @@ Field                           Description
 
 The vertex is stored at byte address ``16 * (base + index)``. Memory answers each request with one fill of that index,
 after any delay and in any order. The unit keeps a table of 16 outstanding indices. A miss whose index is already in the
-table sends no second request, and a fill whose index is not in the table is dropped. A table entry is freed when its fill
+table sends no second request, and a fill whose index is not in the table is dropped at the fill register and never enters the broadcast stages. A table entry is freed when its fill
 leaves the last of the two broadcast stages, so a miss of the same index that reaches the table after that makes a new
 request. A request that a slice had already offered before the fill reached it, or that reaches the table in the cycles
 around the fill, can therefore be sent again, and memory then sends two fills. The unit accepts both, and the second fill
 is written nowhere unless a vertex waits for it.
 
-A fill is passed to every slice. A slice stores it for every vertex waiting on that index and writes it into its cache.
-A fill that no slice waits for is not written into any cache.
+A fill is passed to every slice. A slice that has a vertex waiting on that index stores the fill for every such vertex and
+writes it into its cache. Other slices drop it.
 
 Configuration
 -------------
@@ -211,14 +214,16 @@ with ``res_valid`` high, at edge ``E + 13 + k``, provided that
 - every vertex of the leaf hits in the cache and no fill is written into that cache while the leaf is looked up,
 - the slice's ``res_ready`` stays high.
 
-The limit under these conditions is edge ``E + 14 + k``. The extra cycle allows for one competing dispatch.
+If the second condition fails only because one other item is dispatched ahead of it, the limit is edge ``E + 14 + k``.
 
 Setup latency. A leaf test that directly follows its ray's setup, with all of its vertices hits, has its first vertex
-sampled on the result port no later than 32 edges after the edge that accepted the setup.
+sampled on the result port no later than 32 edges after the edge that accepted the setup, when the rest of the unit is
+idle and ``res_ready`` stays high.
 
 Throughput. Each slice issues one vertex per cycle, with no gap between leaf tests, and its result port delivers one vertex
-per cycle while ``res_ready`` is high. The dispatcher sends one packet per cycle, so every slice stays busy on leaf tests of
-three or more triangles.
+per cycle while ``res_ready`` is high. The dispatcher sends one item per cycle: a ray write, a leaf test or an invalidate. A setup
+or instance entry among leaf tests therefore costs the ingress one cycle, and every slice stays busy on a stream of leaf
+tests of three or more triangles.
 
 Reset
 -----
@@ -229,6 +234,8 @@ request made before the reset.
 Let ``R`` be an edge at which ``rst_n`` is sampled low after being sampled high. A reset lasts at least three cycles: the
 unit takes ``rst_n`` as low at ``R + 1`` and ``R + 2`` whatever it is sampled as, so a pulse of one cycle is legal. The
 reset ends at ``F``, the first edge at which ``rst_n`` is sampled high that is at least three edges after the last ``R``.
+At power-up ``rst_n`` must be sampled low for at least three edges, and the first of them is ``R``. After that a pulse of
+any length is legal.
 
 - Transfers at ``R`` and later, until ``F``, are discarded: packets, fills and requests alike.
 - From edge ``R + 2`` on, ``in_ready``, ``mreq_valid`` and every ``res_valid`` are sampled low, and they stay low until
@@ -304,6 +311,10 @@ Slice latency. A leaf test sampled on an idle slice's dispatch port at edge ``T`
 ``res_ready`` high, has vertex ``k`` sampled on the slice's result port at edge ``T + 10 + k``. The top samples the
 packet at edge ``E``, the slice at ``E + 2`` and the lane at ``E + 13``, which gives the 13 cycles of the hit latency.
 
+Miss queue. Lookups are never held for room in the miss queue. A lookup that misses while all eight entries are taken is
+not recorded: the slice cancels the lookup issued behind it and issues the missed vertex again once an entry is free, so
+the vertices behind it in that slice wait for memory.
+
 Miss port. A miss is recorded in the slice's miss queue before its request is offered on ``miss_valid``. An entry whose
 request has not yet been offered drops it when its index is filled. A request once offered stays on the port until
 ``miss_ready`` takes it.
@@ -347,7 +358,8 @@ A lookup of an index whose fill is being written      The lookup misses and make
                                                       then wins the double hit
 A ray write and leaf tests of that slot               In the order they reached the ingress. Vertices already looked
                                                       up carry the old ray data with them, including those waiting
-                                                      for a fill, so a ray write never waits for memory
+                                                      for a fill, so a ray write waits for memory only behind a
+                                                      vertex of its slot that waits for a free miss-queue entry
 A configuration and queued leaf tests                 The configuration waits until they are finished
 A ray-table read and write of one address             Never at one edge, see Memories
 Merged misses and the fill of the first               A request that reaches the table after the fill left the
