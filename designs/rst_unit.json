@@ -40,7 +40,8 @@
       "+test=corner +seed=9",
       "+test=corner +seed=12",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=missfull +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,6 +37,7 @@ module rst_tb;
   localparam logic [31:0] PROTOCOL_WINDOW = 32'h0500_0000;
   localparam logic [31:0] PARTITION_WINDOW = 32'h0600_0000;
   localparam logic [31:0] ORDER_WINDOW = 32'h0700_0000;
+  localparam logic [31:0] HELD_WINDOW = 32'h0800_0000;
   // A fill counts as the last thing a configuration waits for when no result, request or setup has moved for this
   // many edges before it and no leaf test ahead of the configuration is open.
   localparam int FILL_ALONE_QUIET = 64;
@@ -57,6 +58,11 @@ module rst_tb;
   // cycle later. Any other last condition makes the gap longer.
   localparam int FILL_BARRIER_TAKEN = 3 + 3 + 1 + 1;
   localparam int FILL_BARRIER_GAP = FILL_BARRIER_TAKEN + HIT_LATENCY;
+  // Held misses: memory keeps these fills back until the test releases them. The leaf test of hits behind the held
+  // misses follows an idle gap, and its vertices still missing this many edges after the last one was due are reported.
+  localparam int FILL_HOLD = 1000000;
+  localparam int HELD_IDLE = 40;
+  localparam int HELD_GRACE = 48;
 
   // RANDOM STREAMS
   class random_stream;
@@ -114,6 +120,7 @@ module rst_tb;
     logic [MAX_VERTICES-1:0] delivered;
     logic [MAX_VERTICES-1:0] overtaken;
     int delivered_count;
+    int delivered_cycle [MAX_VERTICES];
     bit latency_check;
     bit setup_check;
     int setup_cycle;
@@ -300,6 +307,10 @@ module rst_tb;
   int partition_passes;
   int barrier_exact;
   int order_requests;
+  int held_leaves;
+  int held_vertices;
+  int held_most;
+  int held_waits;
 
   // DIRECTED CHECK STATE
   logic [95:0] vertex_override [logic [31:0]];
@@ -377,6 +388,8 @@ module rst_tb;
     $display("SUMMARY cache partitions: %0d passes", partition_passes);
     $display("SUMMARY miss merge: %0d requests checked in round-robin order; configurations behind a lone fill %0d",
              order_requests, barrier_exact);
+    $display("SUMMARY held misses: exact hit latency checked on %0d leaves with up to %0d miss-queue entries held, %0d vertices on time; misses kept back from a full queue %0d",
+             held_leaves, held_most, held_vertices, held_waits);
     for (int value = 0; value < 32; value++) begin
       if (latency_histogram[value] > 0) begin
         $display("SUMMARY hit latency: %0d vertices on the port from edge E+%0d+k", latency_histogram[value], value);
@@ -1058,6 +1071,7 @@ module rst_tb;
 
     // bookkeeping
     leaf.delivered[k] = 1'b1;
+    leaf.delivered_cycle[k] = cycle;
     leaf.delivered_count = leaf.delivered_count + 1;
     if (state.waiting.exists(index)) begin
       state.waiting[index] = state.waiting[index] - 1;
@@ -2453,6 +2467,164 @@ module rst_tb;
     wait_quiet();
   endtask
 
+  // HIT LATENCY WITH HELD MISSES
+  function automatic void release_fills(logic [31:0] indices [$]);
+    foreach (indices[j]) begin
+      foreach (memory_pending[i]) begin
+        if (memory_pending[i].index == indices[j]) begin
+          memory_pending[i].due = cycle;
+        end
+      end
+      slow_delay.delete(indices[j]);
+    end
+  endfunction
+
+  // One ray of a slice leaves misses in the slice's miss queue, one per leaf test of one triangle whose corners 0 and 1
+  // hit and whose corner 2 is a new index, and memory keeps every fill back. After an idle gap a leaf test of three
+  // triangles of hits must still deliver vertex k at exactly edge E+13+k. With the queue full, a further miss may then
+  // be recorded only once an entry frees, so its request must not reach memory before the fills are released. Warm
+  // leaf test j brings in window+4j to window+4j+2, so that window+4j+3 stays cold for the miss of held leaf test j.
+  task automatic held_misses(int phase, int slice, int held, bit late_miss);
+    logic [31:0] window;
+    logic [31:0] hits;
+    logic [31:0] late_index;
+    logic [31:0] held_index [$];
+    leaf_test probe;
+    int ray;
+    int accept;
+    int due;
+    int seen;
+    int latency;
+    int fills_before;
+    int retired_before;
+    int results_before;
+    int leaves;
+    int vertices;
+    int outstanding;
+    ray = make_ray(slice, 0);
+    window = HELD_WINDOW + 32'(phase) * 32'h0001_0000;
+    hits = window + 32'h0000_0080;
+    late_index = window + 32'(4 * held + 3);
+    wait_quiet();
+    if (phase > 0) begin
+      apply_reset(3);
+      release_reset();
+    end
+    retired_before = leaves_retired;
+    results_before = results_total;
+
+    // setup and warm indices
+    issue_setup(ray, 1'b0);
+    issue_leaf(ray, hits, 3);
+    for (int j = 0; j <= held; j++) begin
+      issue_leaf(ray, window + 32'(4 * j), 1);
+    end
+    leaves = held + 2;
+    vertices = 9 + 3 * (held + 1);
+    wait_quiet();
+
+    // held misses
+    for (int j = 0; j < held; j++) begin
+      held_index.push_back(window + 32'(4 * j + 3));
+      slow_delay[window + 32'(4 * j + 3)] = FILL_HOLD;
+      issue_leaf(ray, window + 32'(4 * j + 1), 1);
+    end
+    leaves = leaves + held;
+    vertices = vertices + 3 * held;
+    while (ingress_queue.size() > 0 || in_valid) begin
+      @(negedge clk);
+    end
+    wait_cycles(HELD_IDLE);
+
+    // only the held misses may be outstanding now
+    outstanding = 0;
+    foreach (slice_model[slice].open[i]) begin
+      outstanding = outstanding + 3 * slice_model[slice].open[i].count - slice_model[slice].open[i].delivered_count;
+    end
+    if (outstanding != held) begin
+      report_error($sformatf("missfull: %0d vertices of slice %0d outstanding %0d edges after the last packet, expected only the %0d held misses",
+                             outstanding, slice, HELD_IDLE, held));
+    end
+    foreach (held_index[j]) begin
+      if (!in_flight.exists(held_index[j])) begin
+        report_error($sformatf("missfull: memory has no request for held index %h %0d edges after the last packet",
+                               held_index[j], HELD_IDLE));
+      end
+    end
+    if (memory_pending.size() != held) begin
+      report_error($sformatf("bench: %0d fills pending at memory, %0d held misses", memory_pending.size(), held));
+    end
+
+    // leaf test of hits behind the held misses
+    fills_before = fills_total + strays_sent;
+    issue_leaf(ray, hits, 3);
+    leaves = leaves + 1;
+    vertices = vertices + 9;
+    while (ingress_queue.size() > 0 || in_valid) begin
+      @(negedge clk);
+    end
+    probe = slice_model[slice].last_leaf;
+    accept = probe.accept_cycle;
+    due = accept + HIT_LATENCY + 8;
+    while (probe.delivered_count < 9 && cycle < due + HELD_GRACE) begin
+      @(negedge clk);
+    end
+    if (fills_total + strays_sent != fills_before || slice_model[slice].ready_low_cycle >= accept) begin
+      report_error($sformatf("bench: a fill or a low res_ready of slice %0d came while leaf #%0d was checked", slice,
+                             probe.serial));
+    end
+    for (int k = 0; k < 9; k++) begin
+      if (!probe.delivered[k]) begin
+        report_error($sformatf("missfull: %0d miss-queue entries held, leaf #%0d of slice %0d accepted at edge E = %0d: vertex %0d not sampled by edge %0d, expected at edge %0d (E+%0d)",
+                               held, probe.serial, slice, accept, k, cycle, accept + HIT_LATENCY + k, HIT_LATENCY + k));
+        continue;
+      end
+      seen = probe.delivered_cycle[k] - SEEN;
+      latency = seen - accept - k;
+      latency_histogram[latency < 31 ? latency : 31] = latency_histogram[latency < 31 ? latency : 31] + 1;
+      if (latency != HIT_LATENCY) begin
+        report_error($sformatf("missfull: %0d miss-queue entries held, leaf #%0d of slice %0d accepted at edge E = %0d: vertex %0d sampled at edge %0d (E+%0d), expected edge %0d (E+%0d)",
+                               held, probe.serial, slice, accept, k, seen, seen - accept, accept + HIT_LATENCY + k,
+                               HIT_LATENCY + k));
+      end
+      else begin
+        held_vertices = held_vertices + 1;
+      end
+    end
+    held_leaves = held_leaves + 1;
+    held_most = held > held_most ? held : held_most;
+
+    // a further miss and a leaf test of hits behind it, with every entry held
+    if (late_miss) begin
+      issue_leaf(ray, window + 32'(4 * held + 1), 1);
+      issue_leaf(ray, hits, 3);
+      leaves = leaves + 2;
+      vertices = vertices + 12;
+      while (ingress_queue.size() > 0 || in_valid) begin
+        @(negedge clk);
+      end
+      wait_cycles(HELD_IDLE);
+      if (request_count.exists(late_index)) begin
+        report_error($sformatf("missfull: index %h requested while all %0d miss-queue entries of slice %0d were held",
+                               late_index, held, slice));
+      end
+      else begin
+        held_waits = held_waits + 1;
+      end
+    end
+
+    // release, then every vertex of the phase with its value
+    release_fills(held_index);
+    wait_quiet();
+    if (leaves_retired - retired_before != leaves || results_total - results_before != vertices) begin
+      report_error($sformatf("missfull: phase %0d finished %0d of %0d leaf tests with %0d of %0d vertices", phase,
+                             leaves_retired - retired_before, leaves, results_total - results_before, vertices));
+    end
+    if (late_miss && !request_count.exists(late_index)) begin
+      report_error($sformatf("missfull: index %h was never requested after the held fills were released", late_index));
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     logic [31:0] window;
@@ -3012,6 +3184,16 @@ module rst_tb;
     end
   endtask
 
+  task automatic test_missfull();
+    set_ready_all(100);
+    held_misses(0, 2, MISS_QUEUE_DEPTH - 1, 1'b0);
+    held_misses(1, 2, MISS_QUEUE_DEPTH, 1'b0);
+    held_misses(2, SLICES - 1, MISS_QUEUE_DEPTH, 1'b1);
+    if (held_leaves != 3) begin
+      report_error($sformatf("bench: the held-miss run checked %0d leaf tests, planned 3", held_leaves));
+    end
+  endtask
+
   // MAIN
   initial begin
     // The design's own assertions wait for the first reset: from a random start its state means nothing, and
@@ -3076,6 +3258,10 @@ module rst_tb;
     partition_passes = 0;
     barrier_exact = 0;
     order_requests = 0;
+    held_leaves = 0;
+    held_vertices = 0;
+    held_most = 0;
+    held_waits = 0;
     forced_hit_slice = -1;
     probe_slice = -1;
     watch_ray = -1;
@@ -3146,6 +3332,7 @@ module rst_tb;
       "wrap": test_wrap();
       "corner": test_corner();
       "random": test_random();
+      "missfull": test_missfull();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
