@@ -40,8 +40,7 @@
       "+test=corner +seed=9",
       "+test=corner +seed=12",
       "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=missfull +seed=13"
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3328,7 +3328,10 @@ module rst_tb;
       "order": test_order();
       "config": test_config();
       "reset": test_reset();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_missfull();
+      end
       "wrap": test_wrap();
       "corner": test_corner();
       "random": test_random();

@@ -25,7 +25,6 @@ all_runs=(
   "+test=corner +seed=12"
   "+test=random +seed=10"
   "+test=random +seed=11"
-  "+test=missfull +seed=13"
 )
 run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
