@@ -238,8 +238,10 @@ Protocol model
 The miss, merge, fill and invalidate protocol is checked by two Murphi models (``make model``, outside CI, about ten
 minutes): one of the messages between the slices, the merge table and memory, and one of a slice's lookup pipeline
 cycle by cycle with the merge table. They check data (every delivered vertex is memory's value under the current base),
-delivery exactly once, ownership of cache ways, order where it is promised, and deadlock. The models found five
-counterexamples against the rules as first written, which decided the following.
+delivery exactly once, ownership of cache ways, order where it is promised, deadlock, and that a lookup that would hit
+never waits for room in the miss queue. The models found five counterexamples against the rules as first written,
+which decided C1 to C5. A sixth rule, found by the bench's all-hit leaf test behind held misses, is reproduced by the
+pipeline model as C6.
 
 - C1. A lookup that misses while the fill for its index is being written records its own entry and request. Its fill
   then lands in the other way while the index is valid, so both ways can hold one index. We keep this rule, since the data
@@ -253,6 +255,10 @@ counterexamples against the rules as first written, which decided the following.
   this costs a wasted request only, and the port keeps the usual valid and ready rules.
 - C5. If the memory side were not reset with the unit, a fill could answer a request made before the reset. The memory
   side is reset with the unit (review finding R6).
+- C6. Issue control kept a free miss-queue entry for every lookup in flight, so hits waited for memory while the queue
+  was full. A lookup now issues without asking for room, and a miss that finds every entry taken is replayed: the
+  lookup issued behind it is cancelled, and the sequencer issues the missed vertex again once an entry is free.
 
 Each counterexample is written as a bench scenario in ``tests/cases``. The models leave out the top's skid buffers and
-merge register, use one or two merge entries and a transform of depth one, and model reset as one step.
+merge register, use one or two merge entries, one or two miss-queue entries and a transform of depth one, and model
+reset as one step.

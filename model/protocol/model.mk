@@ -5,7 +5,12 @@
 # runs named as_specified follow the interface document's first rules, with
 # the checks relaxed that those rules give up; the run named as_built keeps
 # the merge entry until its fill has reached the slices, as the RTL does, and
-# messages_two_ways is the message model of the same rules.
+# messages_two_ways is the message model of the same rules. Every pipeline
+# run except pipeline_room_reserved issues a lookup without room in the miss
+# queue and replays a miss that finds every entry taken, as the RTL does.
+# With two entries and three vertices no lookup can be issued behind a miss
+# that is replayed, so pipeline_as_built_one_entry gives the slice a single
+# entry to reach the cancelled lookup.
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := $(MODEL_DIR)/../../build/model
@@ -38,6 +43,9 @@ model:
 	$(MODEL_RUN) pipeline_as_built $(MODEL_PIPELINE) \
 	  "MERGE=1 MISS_SEES_FILL=false PORT_DROPS_FILLED=false CHECK_ONE_WAY=false CHECK_ONE_REQUEST=false" \
 	  pass || failed=1; \
+	$(MODEL_RUN) pipeline_as_built_one_entry $(MODEL_PIPELINE) \
+	  "ENTRIES=1 MERGE=1 MISS_SEES_FILL=false PORT_DROPS_FILLED=false CHECK_ONE_WAY=false CHECK_ONE_REQUEST=false" \
+	  pass || failed=1; \
 	$(MODEL_RUN) pipeline_miss_after_fill $(MODEL_PIPELINE) "MISS_SEES_FILL=false" \
 	  "fill written while its index is valid in the other way" || failed=1; \
 	$(MODEL_RUN) pipeline_access_rereads $(MODEL_PIPELINE) "ACCESS_HOLDS_VERTEX=false" \
@@ -46,4 +54,6 @@ model:
 	  "memory asked for a vertex that no entry waits for" || failed=1; \
 	$(MODEL_RUN) pipeline_offered_kept $(MODEL_PIPELINE) "PORT_DROPS_FILLED=false" \
 	  "memory asked for a vertex that no entry waits for" || failed=1; \
+	$(MODEL_RUN) pipeline_room_reserved $(MODEL_PIPELINE) "REPLAY_WHEN_FULL=false" \
+	  "lookup that would hit held back for room in the miss queue" || failed=1; \
 	exit $$failed

@@ -10,7 +10,9 @@
 -- In the address stage the sequencer presents the index to both way macros,
 -- which are read at the edge. In the access stage the tags on the macro
 -- outputs are compared under the valid flops and the way is selected. A hit
--- goes to the transform, a miss takes a miss-queue entry.
+-- goes to the transform, a miss takes a miss-queue entry. A miss that finds
+-- every entry taken is replayed: the sequencer returns to it, and the lookup
+-- issued behind it in that cycle is cancelled and stays where it was.
 --
 -- The neighbour stands for the other slices. It has one vertex that always
 -- misses, so it only records the miss, presents the request on its own miss
@@ -51,12 +53,20 @@ const
 -- after its fill.
   PORT_DROPS_FILLED : true;
 
+-- A lookup issues without asking for room in the miss queue, and a miss that
+-- finds no free entry is replayed (REPLAY_WHEN_FULL true). The replayed vertex
+-- issues again only once an entry is free, ahead of the cancelled lookup. As
+-- first planned (false) a lookup issues only while an entry is free for every
+-- lookup in flight, so a lookup that would hit waits for memory to free one.
+  REPLAY_WHEN_FULL : true;
+
 -- CHECKS
 -- Without CHECK_ONE_WAY an index may be valid in both ways, and a lookup
 -- that hits both takes way 0. Without CHECK_ONE_REQUEST memory may be asked
 -- for an index that no entry waits for any more, and its fill is then
 -- dropped by every slice. Data, order, delivery and deadlock are always
--- checked.
+-- checked. So is issue, because a lookup that would hit must never wait for
+-- room in the miss queue.
   CHECK_ONE_WAY : true;
   CHECK_ONE_REQUEST : true;
 
@@ -107,6 +117,12 @@ type
     data : vertex_t;
   end;
 
+  replayed_t : record
+    valid : boolean;
+    vertex : vertex_id_t;
+    index : index_t;
+  end;
+
   port_t : record
     valid : boolean;
     index : index_t;
@@ -130,6 +146,8 @@ type
 
   slice_record_t : record
     input : input_t;
+    replayed : replayed_t;          -- sequencer set back to a missed vertex
+    replay_wait : boolean;
     access : access_t;
     valid : array [way_t] of boolean;
     word : array [way_t] of word_t;
@@ -203,6 +221,8 @@ procedure clear_unit();
 begin
   undefine slice;
   slice.input.kind := NONE;
+  slice.replayed.valid := false;
+  slice.replay_wait := false;
   slice.access.valid := false;
   for w : way_t do
     slice.valid[w] := false;
@@ -240,6 +260,8 @@ end;
 function unit_idle() : boolean;
 begin
   return slice.input.kind = NONE
+       & !slice.replayed.valid
+       & !slice.replay_wait
        & !slice.access.valid
        & (forall e : entry_t do slice.entry[e].state = FREE end)
        & !slice.port.valid
@@ -249,13 +271,14 @@ begin
        & (forall m : merge_t do !merge[m].valid end);
 end;
 
--- Places that can hold a waiting vertex: input queue, access stage, miss
--- queue and transform.
-function copies(r : vertex_id_t) : 0 .. 2 + ENTRIES + TRANSFORM_DEPTH;
-var n : 0 .. 2 + ENTRIES + TRANSFORM_DEPTH;
+-- Places that can hold a waiting vertex: input queue, sequencer, access
+-- stage, miss queue and transform.
+function copies(r : vertex_id_t) : 0 .. 3 + ENTRIES + TRANSFORM_DEPTH;
+var n : 0 .. 3 + ENTRIES + TRANSFORM_DEPTH;
 begin
   n := 0;
   if slice.input.kind = LEAF & slice.input.vertex = r then n := n + 1; end;
+  if slice.replayed.valid & slice.replayed.vertex = r then n := n + 1; end;
   if slice.access.valid & slice.access.vertex = r then n := n + 1; end;
   for e : entry_t do
     if slice.entry[e].state != FREE & slice.entry[e].vertex = r then n := n + 1; end;
@@ -270,8 +293,8 @@ end;
 
 -- The result port checks data, order and that each vertex leaves once. Hits
 -- leave in the order of their lookups. A hit may pass a miss, but never a
--- lookup that is still in the input queue or the access stage, nor an older
--- hit behind it in the transform.
+-- lookup that is still in the input queue, the sequencer or the access stage,
+-- nor an older hit behind it in the transform.
 procedure deliver(v : result_t);
 var r : vertex_id_t;
 begin
@@ -283,6 +306,7 @@ begin
     for j : vertex_id_t do
       if slice.waiter[r].ahead[j] then
         assert !(slice.input.kind = LEAF & slice.input.vertex = j)
+             & !(slice.replayed.valid & slice.replayed.vertex = j)
              & !(slice.access.valid & slice.access.vertex = j)
           "hit delivered ahead of an older lookup";
         for k := 0 to TRANSFORM_DEPTH - 1 do
@@ -327,6 +351,10 @@ var
   placed : boolean;
   free_now : 0 .. ENTRIES;
   filled_now : boolean;
+  replay : boolean;
+  source : replayed_t;
+  would_hit : boolean;
+  ready : boolean;
   issue : boolean;
   next_port : boolean;
 begin
@@ -363,6 +391,7 @@ begin
   leaves := false;
   hit_leaves := false;
   hit := false;
+  replay := false;
   if now.access.valid then
     if ACCESS_HOLDS_VERTEX & now.access.held then
       hit := true;
@@ -409,7 +438,10 @@ begin
           placed := true;
         end;
       end;
-      assert placed "miss with no free entry";
+      if !placed then
+        assert REPLAY_WHEN_FULL "miss with no free entry";
+        replay := true;
+      end;
       leaves := true;
     end;
   end;
@@ -444,36 +476,74 @@ begin
   end;
 
   -- sequencer and address stage
-  -- The sequencer issues only when an entry is left for its lookup after one
-  -- is kept for the lookup in the access stage, and never while a filled
-  -- entry waits for the transform.
+  -- A filled entry waiting for the transform goes ahead of every lookup.
   free_now := 0;
   filled_now := false;
   for e : entry_t do
     if now.entry[e].state = FREE then free_now := free_now + 1; end;
     if now.entry[e].state = FILLED then filled_now := true; end;
   end;
-  issue := now.input.kind = LEAF
-         & !write
-         & !filled_now
-         & (!now.access.valid | leaves)
-         & (now.access.valid -> free_now >= 2)
-         & free_now >= 1;
 
-  if issue then
+  undefine source;
+  source.valid := false;
+  if now.replayed.valid then
+    source := now.replayed;
+  elsif now.input.kind = LEAF then
+    source.valid := true;
+    source.vertex := now.input.vertex;
+    source.index := now.input.index;
+  end;
+
+  ready := source.valid & !write & !filled_now & (!now.access.valid | leaves);
+  if REPLAY_WHEN_FULL then
+    issue := ready & (now.replay_wait -> free_now >= 1);
+  else
+    issue := ready & (now.access.valid -> free_now >= 2) & free_now >= 1;
+  end;
+
+  -- issue held back by the miss queue
+  -- A replay cancels the lookup issued in its cycle, and a replayed vertex
+  -- that waits for an entry holds back the lookups behind it, to keep order.
+  -- The check is made on the issue decision for the vertex at the head, so
+  -- neither of these counts. A replayed vertex never hits while it waits,
+  -- since its index is written only with a filled entry, which goes first.
+  would_hit := false;
+  if source.valid then
+    would_hit := exists w : way_t do now.valid[w] & now.word[w].tag = source.index end;
+  end;
+  assert !(ready & would_hit & !issue)
+    "lookup that would hit held back for room in the miss queue";
+
+  if issue & !replay then
     slice.access.valid := true;
-    slice.access.vertex := now.input.vertex;
-    slice.access.index := now.input.index;
+    slice.access.vertex := source.vertex;
+    slice.access.index := source.index;
     slice.access.held := false;
     undefine slice.access.hit_way;
     undefine slice.access.data;
     slice.read := now.word;
-    undefine slice.input;
-    slice.input.kind := NONE;
+    if now.replayed.valid then
+      undefine slice.replayed;
+      slice.replayed.valid := false;
+    else
+      undefine slice.input;
+      slice.input.kind := NONE;
+    end;
   elsif leaves then
     undefine slice.access;
     slice.access.valid := false;
     undefine slice.read;
+  end;
+
+  -- replay, which wins over issue for the wait flag
+  if replay then
+    assert !now.replayed.valid "replay while a replayed vertex waits";
+    slice.replayed.valid := true;
+    slice.replayed.vertex := now.access.vertex;
+    slice.replayed.index := now.access.index;
+    slice.replay_wait := true;
+  elsif issue then
+    slice.replay_wait := false;
   end;
 
   -- fill write, which has the macro port this cycle
@@ -712,6 +782,9 @@ invariant "every vertex in flight is held exactly once"
     & (slice.waiter[r].state = IDLE -> copies(r) = 0)
   end;
 
+invariant "wait flag set exactly while a replayed vertex waits"
+  slice.replay_wait = slice.replayed.valid;
+
 invariant "offered request matches its entry"
   (slice.port.valid & slice.port.linked)
   -> (slice.entry[slice.port.entry].state = OFFERED
@@ -737,10 +810,13 @@ liveness "every waiting vertex is delivered"
 -- The other slices are one neighbour with one vertex that always misses, so
 -- their caches, hits and result ports are left to the message model. The
 -- slice has three vertices in flight, and the ray data copied into an entry
--- is not modelled. The transform and the result buffer are one queue of
--- TRANSFORM_DEPTH vertices with a ready that can stay low for any time. A
--- fill reaches the slices one cycle after it leaves the top (two in the
--- unit), and an invalidate one cycle after the configuration is applied. The
--- ingress, setup, parking buffer, ray table and credits are left out, and
--- memory takes every request at once. Reset is left to the message model,
--- because it returns every register here to its start state.
+-- is not modelled. Each leaf is one vertex, so a replay sets the sequencer
+-- back to the vertex itself rather than to its place in a leaf, and the ray
+-- write that waits for a lookup of its slot is left out with the ray table.
+-- The transform and the result buffer are one queue of TRANSFORM_DEPTH
+-- vertices with a ready that can stay low for any time. A fill reaches the
+-- slices one cycle after it leaves the top (two in the unit), and an
+-- invalidate one cycle after the configuration is applied. The ingress,
+-- setup, parking buffer, ray table and credits are left out, and memory takes
+-- every request at once. Reset is left to the message model, because it
+-- returns every register here to its start state.
