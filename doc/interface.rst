@@ -162,11 +162,11 @@ Field                           Description
 
 The vertex is stored at byte address ``16 * (base + index)``. Memory answers each request with one fill of that index,
 after any delay and in any order. The unit keeps a table of 16 outstanding indices. A miss whose index is already in the
-table sends no second request, and a fill whose index is not in the table is dropped at the fill register and never enters the broadcast stages. A table entry is freed when its fill
-leaves the last of the two broadcast stages, so a miss of the same index that reaches the table after that makes a new
-request. A request that a slice had already offered before the fill reached it, or that reaches the table in the cycles
-around the fill, can therefore be sent again, and memory then sends two fills. The unit accepts both, and the second fill
-is written nowhere unless a vertex waits for it.
+table sends no second request, and a fill whose index is not in the table is dropped at the fill register and never
+enters the broadcast stages. A table entry is freed when its fill leaves the last of the two broadcast stages, so a miss
+of the same index that reaches the table after that makes a new request. A request that a slice had already offered
+before the fill reached it, or that reaches the table in the cycles around the fill, can therefore be sent again, and
+memory then sends two fills. The unit accepts both, and the second fill is written nowhere unless a vertex waits for it.
 
 A fill is passed to every slice. A slice that has a vertex waiting on that index stores the fill for every such vertex and
 writes it into its cache. Other slices drop it.
