@@ -60,6 +60,8 @@ r45b   7         top       detailed route (19)   -138.5    -28,397  +0.8 FF   2 
 r45c   7         top       detailed route (19)   +21.6     0        +13.0 FF  0 (5)     0 (3)  46,699      6,219
 r45d   7         top       detailed route (19)   -51.1     -8,878   +10.1 FF  0 (5)     0 (3)  45,986      6,446
 r46    7         top       sign-off (20)         +28.2     0        +12.9 FF  ..        0      46,699      6,219
+r47    7         slice     sign-off (21)         +22.0     0        +6.1 FF   ..        0      38,958      5,909
+r48    7         top       sign-off (22)         +19.5     0        +12.8 FF  ..        0      45,056      6,149
 =====  ========  ========  ====================  ========  =======  ========  ========  =====  ==========  ===============
 
 (1) By the synthesis tool's own estimate of the layout, within a few picoseconds of the period.
@@ -93,6 +95,9 @@ r46    7         top       sign-off (20)         +28.2     0        +12.9 FF  ..
      r45b's figures are at global route, and its detailed routing ended with 176,146 violations. r45c is kept.
 (20) The unit's half of make signoff on a clean clone of b94f85e, after r44: SIGNOFF OPEN on the tool item of the
      drop analysis alone, 28 checks passed, levels and goals among them; ``r46_release_signoff.rst``.
+(21) After the miss-queue replay (a190c6a): the slice's half of make signoff on a clean clone of a4f631e with an
+     empty build folder, SIGNOFF PASS, 28 checks, and the slice's own checks; ``r47_replay_signoff.rst``.
+(22) The unit's whole run in the same clone after r47, and its own checks; ``r47_replay_signoff.rst``.
 
 Runs r11 to r18 are from the flow of this commit's parents up to the commit that brought the top's tree and
 routing; ``r11_unit_route.rst`` gives each change. From r13 on, the top's figures rest on the routed slice's timing
@@ -127,3 +132,5 @@ Records
   tool item alone.
 - ``r45_bus_layers.rst``: the layer-rule hook mended, and the choice of the top's bus nets for M6 and M7.
 - ``r46_release_signoff.rst``: make signoff in two halves on clean clones, the own checks, and the hand-off.
+- ``r47_replay_signoff.rst``: both levels laid out and signed off again after the miss-queue replay, with the own
+  checks and the hand-off.
