@@ -18,7 +18,7 @@ View                            Corner       Mode         Purpose
 ==============================  ===========  ===========  ==========================================================
 ``rst_unit.gds``                ..           ..           Routed unit with the seven routed slices and the kit's
                                                           cells merged in. The memories are empty cells.
-``rst_unit.lef``                ..           ..           Outline 608.742 x 299.700 um, pins, and obstructions on M1
+``rst_unit.lef``                ..           ..           Outline 607.392 x 299.700 um, pins, and obstructions on M1
                                                           to M9 over the whole outline, except on the reserved M7
                                                           tracks (below).
 ``rst_unit_ss.lib``             SS           ``func``     Timing view. The clock pin states the flat insertion delay
@@ -37,7 +37,7 @@ View                            Corner       Mode         Purpose
 ``rst_unit_clocks.txt``         SS, FF       ..           Flat clock report (below).
 ==============================  ===========  ===========  ==========================================================
 
-The chip reserves a third of the M7 tracks over the unit, 16 of every 48 (3,168 of 9,512). The routed unit keeps a
+The chip reserves a third of the M7 tracks over the unit, 16 of every 48 (3,155 of 9,491 in run r48). The routed unit keeps a
 blockage of M7's least width on each of them. In the LEF, M7 is obstructed by one rectangle over each run of free
 tracks, from the outer edge of its first track's wire to that of its last, with ``DESIGNRULEWIDTH`` set to M7's least
 width. A chip wire on a reserved track can therefore stand at M7's least spacing from the unit's wires beside it, and
@@ -50,7 +50,7 @@ Views of the slice
 View                            Corner       Mode         Purpose
 ==============================  ===========  ===========  ==========================================================
 ``rst_slice.gds``               ..           ..           Routed slice, as merged into the unit's GDS.
-``rst_slice.lef``               ..           ..           Outline 133.542 x 139.050 um, pins on M5, and obstructions
+``rst_slice.lef``               ..           ..           Outline 133.488 x 139.050 um, pins on M5, and obstructions
                                                           on M1 to M5 over the whole outline.
 ``rst_slice_ss.lib``            SS           ``flow``     Timing view, with the clock-port latency as
                                                           ``min_clock_tree_path`` and ``max_clock_tree_path``.
@@ -124,12 +124,12 @@ or the whole unit, when a figure does not parse or is not positive, and when a f
 Provenance
 ----------
 
-Every view of a hand-off comes from one build. The release 1.0 hand-off was built by run r46 on commit b94f85e
-(``make handoff HANDOFF_RUN=r46`` after ``make signoff-unit``), and its clock report names both. Its 25 files passed
-every check above. The clock report read, at SS, 410.5 to 486.1 ps from the unit's pin with 75.6 ps of flat skew,
-229.4 to 234.2 ps from each slice's own pin with 37.3 to 39.2 ps of skew, and 58.3 ps of skew among the top's
-registers. At FF it read 249.4 to 310.3 ps with 60.9 ps flat, 138.3 to 141.1 ps from each slice's pin with 25.9 to
-27.6 ps, and 48.9 ps among the top's registers.
+Every view of a hand-off comes from one build. The current hand-off was built by run r48 on commit a4f631e
+(``make handoff HANDOFF_RUN=r48`` after the unit's whole run, in the clone of r47 and r48), and its clock report names
+both. Its 25 files passed every check above. The clock report read, at SS, 425.6 to 493.1 ps from the unit's pin with
+67.5 ps of flat skew, 231.7 to 238.7 ps from each slice's own pin with 44.0 to 44.7 ps of skew, and 51.4 ps of skew
+among the top's registers. At FF it read 264.3 to 322.9 ps with 58.6 ps flat, 139.2 to 144.2 ps from each slice's pin
+with 28.6 to 29.2 ps, and 47.5 ps among the top's registers.
 
 Known limits
 ------------
@@ -139,9 +139,10 @@ Known limits
 - The memories have no layout. They are empty cells in both GDS files and black boxes in DRC and LVS.
 - The unit is not signed off. Its whole sign-off run ends SIGNOFF OPEN on the drop analysis alone, which the sign-off
   configuration lists as the tool item ``rst_unit:ir``. That analysis draws each slice's whole current at one node at
-  the slice's centre and reads 2.85% on VDD and 3.01% on VSS there, against the top's 1.5% (run r46). The flat drop analysis stands in
-  for it, with every slice's supply wires, cells and memories in place. It reads 0.43% and 0.42% at the top's cells and 0.35% at the slices' pins, within the top's 1.5%, and at most 2.42% and 2.64% at any cell or memory of a slice, within the rail's 3% (run r46). The
-  slice is signed off (run r44).
+  the slice's centre and reads 2.86% on VDD and 3.01% on VSS there, against the top's 1.5% (run r48). The flat drop
+  analysis stands in for it, with every slice's supply wires, cells and memories in place. It reads 0.67% and 0.50% at
+  the top's cells and 0.34% at the slices' pins, within the top's 1.5%, and at most 2.40% and 2.66% at any cell or
+  memory of a slice, within the rail's 3% (run r48). The slice is signed off (run r47).
 - Two mutants survive the bench. The ray table's register-file write clock inverted survives at both levels, and a
   slice's registered reset stuck released in its queue head's ray-write condition survives at the unit. The slice
   kills 29 of 30 mutants (20 of 20 in control logic), the unit 29 of 30 (19 of 20). No legal port sequence shows

@@ -8,10 +8,10 @@ Clock and reset
 ---------------
 
 - One clock, ``clk``, at 909 ps. The pin is on the west edge at the height of the central channel. The unit's
-  registers, the slices' included, are clocked 410.5 to 486.1 ps after that pin at SS and 249.4 to 310.3 ps at FF
-  (release run r46 on b94f85e, flat clock report of the hand-off), within the specification's 595 ps. The unit's Liberty views
-  state it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (410 to 486 ps at SS and 249 to 310 ps at FF, at
-  the sharpest clock slew).
+  registers, the slices' included, are clocked 425.6 to 493.1 ps after that pin at SS and 264.3 to 322.9 ps at FF
+  (run r48 on a4f631e, flat clock report of the hand-off), within the specification's 595 ps. The unit's Liberty
+  views state it as ``min_clock_tree_path`` and ``max_clock_tree_path`` (426 to 493 ps at SS and 264 to 323 ps at
+  FF, at the sharpest clock slew).
 - ``rst_n`` is synchronous and active low, with a 455 ps input budget. The memory side that answers ``mreq`` must be
   reset together with the unit, so that no fill answers a request made before the reset.
 - ``in_ready`` is sampled high no later than eight edges after the reset ends (``F + 8`` in the interface document,
@@ -40,9 +40,9 @@ Ports           Input (ps)   Output (ps)
 Physical
 --------
 
-- Outline 608.742 x 299.700 um, 2.03:1. Pins: ``clk``, ``rst_n``, ``in_*`` and ``scan_*`` on the west edge, ``mreq_*`` and
+- Outline 607.392 x 299.700 um, 2.03:1. Pins: ``clk``, ``rst_n``, ``in_*`` and ``scan_*`` on the west edge, ``mreq_*`` and
   ``fill_*`` on the north edge over the west strip, ``res_*`` on the east edge in slice order from the south.
-- Signals use M1 to M7. A third of the M7 tracks over the whole unit (16 of every 48, 3,168 of 9,512) are reserved
+- Signals use M1 to M7. A third of the M7 tracks over the whole unit (16 of every 48, 3,155 of 9,491 in run r48) are reserved
   for the GPU top. The unit keeps off them with a blockage of M7's least width along each, and its LEF leaves them
   free, with M7 obstructed only over the runs of free tracks. A wire of the GPU top on a reserved track may stand at
   M7's least spacing from the unit's wires on the free track beside it. M8 and M9 carry power, with the unit's supply

@@ -311,9 +311,9 @@ Slice latency. A leaf test sampled on an idle slice's dispatch port at edge ``T`
 ``res_ready`` high, has vertex ``k`` sampled on the slice's result port at edge ``T + 10 + k``. The top samples the
 packet at edge ``E``, the slice at ``E + 2`` and the lane at ``E + 13``, which gives the 13 cycles of the hit latency.
 
-Miss queue. Lookups are never held for room in the miss queue. A lookup that misses while all eight entries are taken is
-not recorded: the slice cancels the lookup issued behind it and issues the missed vertex again once an entry is free, so
-the vertices behind it in that slice wait for memory.
+Miss queue. A lookup is issued whether or not the miss queue has a free entry. A lookup that misses while all eight
+entries are taken is not recorded: the slice cancels the lookup issued behind it and issues the missed vertex again once
+an entry is free, so the vertices behind it in that slice wait for memory.
 
 Miss port. A miss is recorded in the slice's miss queue before its request is offered on ``miss_valid``. An entry whose
 request has not yet been offered drops it when its index is filled. A request once offered stays on the port until

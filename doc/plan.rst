@@ -137,15 +137,15 @@ from the interface. All slice pins are on the interface edge, with ``clk`` in it
 
 Seven slices stand in two rows of four and three. The slice's core area is its placed cell, tap and memory area over
 the placement utilization (0.48, which the clock tree, hold buffers and repair raise to the routed 52%). Its shape
-then follows from the unit's: four slices across plus the west strip (32.4 um), three channels (9.02 um each), the east
+then follows from the unit's: four slices across plus the west strip (32.4 um), three channels (8.64 um each), the east
 strip (10.8 um) and the margins, against two slices high plus the central channel (19.44 um), at 2:1.
 
 =========================  ===========================  ==============================================
 Item                       Size                         Note
 =========================  ===========================  ==============================================
-Slice                      133.5 x 139.1 um             52.9% routed (r12), memories 3,511 um2
-Unit                       608.7 x 299.7 um             2.03:1 (r18)
-Channels within a row      9.02 um                      limit 12 um, repeaters and hold buffers only
+Slice                      133.5 x 139.1 um             52.8% routed (r47), memories 3,511 um2
+Unit                       607.4 x 299.7 um             2.03:1 (r48)
+Channels within a row      8.64 um                      limit 12 um, repeaters and hold buffers only
 Central channel            19.44 um                     clock tree, slice-facing flops, hold buffers
 West strip                 32.4 um                      ingress, setup, dispatch, miss merge
 East strip                 10.8 um                      result buffers of the south row
@@ -159,7 +159,7 @@ placed in the row in front of that slice's pins.
 The top routes on M1 to M7. It keeps off a third of the M7 tracks over the unit with a pattern of routing blockages,
 and the unit's LEF leaves those tracks free, because the GPU top reserves them. A segment of the result, miss, dispatch or fill
 buses that crosses a slice, with a whole column of slices between two of its pins, is held to M6 and M7 over the
-slices, and the drops to the slices' pins stay on the lower layers in the central channel (run r45c).
+slices, and the drops to the slices' pins stay on the lower layers in the central channel (runs r45c and r48).
 
 Slice port budgets
 ------------------
