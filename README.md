@@ -32,7 +32,7 @@ start that was stopped, the flat drop after r48 with its power. `make signoff` d
 
 Both levels' layouts are the same in the working build and in the release clone (GDS SHA-256 `1575237705e56d52...`
 for the slice and `1257e7ba8741aca8...` for the unit). Commits after a4f631e change only documents, the protocol
-model, run records and `runs/signoff.csv`.
+model, run records and pictures, `runs/signoff.csv` and the reason of the pending row `rst_unit:ir`.
 
 What is signed off: the slice (SIGNOFF PASS, r47). What stays open, with its reason:
 
