@@ -122,8 +122,8 @@ These are known and not yet mended. The pending rows of the sign-off command sta
   stage in r48's layout, none off those layers. Eight segments of the fill bus between neighbouring columns of
   slices run 109 to 142 um on M2 and M4 in the central channel. No net needed the halfway slew buffer after routing
   in r48; the step stays in the route stage for layouts that need it.
-- The CI run (1,289 s on a clean clone of b5fe168 with an empty HOME here, 1,503 s for the landing of 5a6e211) is
-  above the 20 minutes aimed at. The
+- The CI run (1,033 s on a clean clone of 8fb731d and 1,289 s on one of b5fe168 beside a sign-off run, both with an
+  empty HOME here, 1,503 s for the landing of 5a6e211) is near or above the 20 minutes aimed at. The
   unit's mutant check is most of it.
 
 ## Building
